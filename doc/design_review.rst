@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, each hunting one kind of failure: ordinary
+operation; limits, errors and mode changes; and budgets. Each row below is a
+fault that a reviewer showed with a failing case, the fix that went into the
+plan, and the bench run, script or flow run that covers it. Bench runs are
+named by their plusargs, as ``signoff`` names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Serious
+     - A port's older read loses bank 3 in cycle 0. In cycle 1 both its
+       entries are oldest at banks 3 and 4 and both are granted, so in cycle
+       3 two words reach the port's one return register and one is lost.
+     - A younger entry competes only while every older entry of its port is
+       blocked by an older oldest entry of another port at the same bank or
+       by a busy bank, so a port gets at most one grant per cycle.
+     - Bench run ``test=window``: the case on a core port and on the DMA
+       port, with a check of at most one return per port per cycle. Workload
+       run ``test=workload`` (core_accepts_per_cycle). Ordering model
+       ``make model``.
+   * - R2
+     - Serious
+     - Final revision: port 0 reads word X (oldest), port 2 then writes X
+       and reads X. Port 2's read rides on port 0's and returns the value
+       from before port 2's own write. The same happens across ports.
+     - A read rides only if it competes, its port has no other grant, and no
+       write to that word is older than it. A written-before flag is set at
+       window entry.
+     - Ordering model with multicast, and its variant without the flag,
+       which fails (``make model``). The final revision's directed bench run
+       follows with the multicast patch.
+   * - R3
+     - Serious
+     - Lying down, the four west banks' buses (1,132 wires) leave the spine
+       over the bank row, where M6 is the only horizontal layer (about 1,080
+       tracks after straps).
+     - Upright 2:1 outline, two rows of four banks either side of a
+       horizontal spine, buses on M3, M5 and M7 into the channels.
+     - First placement and trial global route: congestion map, overflow and
+       a count of wires across the spine's north and south edges (runs/).
+   * - R4
+     - Serious
+     - The spine held windows, crossbars, bank request registers, return
+       registers and the queue macros: about 2,400 um2 of cells in 3,650 um2,
+       and the fallback did not fit the width.
+     - Bank request and read registers in the channels; walkers and queue
+       macros in the west strip; region densities planned near 45 %.
+     - Local density per region at the first placement (runs/).
+   * - R5
+     - Serious
+     - ``rst_n`` falls while a registered ready is high. The handshake
+       completes at the edge at which the logic resets, so the transfer is
+       lost. Gating the readies with ``rst_n`` leaves 81 ps for 120 um.
+     - Ready flops cleared by the raw ``rst_n``; the logic's reset
+       registered once and copied per region; readies rise only after the
+       logic leaves reset.
+     - Bench run ``test=reset``: reset in mid-traffic on every port, valid
+       held through reset, an access in the first cycle after reset. Placed
+       timing of the ``rst_n`` paths.
+   * - R6
+     - Serious
+     - Yosys' clock gating ties the ICG test enable low. In shift a
+       fine-gated window register gets no edge unless its functional enable
+       is 1, so chains drop bits.
+     - Every ICG's test enable on ``scan_en``, the inferred ones included,
+       connected by the scan script.
+     - Scan shift simulation through every chain on the netlist with scan.
+   * - R7
+     - Minor
+     - With a one-entry queue head and a registered read address, the head
+       reloads every other cycle and a core gets 0.5 grants a cycle. With an
+       unregistered address the pop drives the macro inside the loop.
+     - Two-entry registered head; queue bypassed while it holds fewer than
+       two entries.
+     - Bench run ``test=window`` (back-to-back pops from a full queue);
+       workload run.
+   * - R8
+     - Minor
+     - Pairing write data at window entry makes ``coreN_wr_ready`` depend on
+       the pop, leaving about 70 ps for the path to the pin.
+     - Two-entry write-data buffer at each core port with a registered ready.
+     - Placed timing report of the ``wr_ready`` ports.
+   * - R9
+     - Minor
+     - The kit's fakeregfile_64x64 model has single-port pins, and a read and
+       a write of one entry on one edge is undefined.
+     - Own model with the LEF's pins, X on that collision; queue bypass near
+       empty.
+     - Bench run ``test=window`` (queue near empty and near full); gate-level
+       simulation.
+   * - R10
+     - Minor
+     - A coarse gate closes during reset because a unit looks idle in a
+       random start state, and the unit wakes later with random state.
+     - Coarse gates held open while their unit is in reset.
+     - Gate-level simulation from random starts; bench run ``test=reset``.
+   * - R11
+     - Minor
+     - With an expired age limit, a rule over all older entries leaves a bank
+       idle, and a rule over competing entries breaks "grant order is age
+       order".
+     - The pick runs over competing entries; the interface chapter states the
+       grant order among competing entries.
+     - Bench run ``test=age``: age limits 0, 1 and none, with a same-word
+       read and write across ports.
+   * - R12
+     - Minor
+     - 43 % was defined on one database, and 47 % could be read on another
+       with hold buffers and repair added.
+     - Both measured on the scan netlist at global placement.
+     - Utilization script on both revisions.
+   * - R13
+     - Minor
+     - The fakeregfile_64x64 Liberty gives 1.345 pJ per clock edge on each of
+       two clocks, about 4.8 mW at full activity, and sign-off adds the
+       macro power on top of Liberty power. The top's drop adds to the
+       slice's.
+     - Grid sized for Liberty power plus the stated macro power; the
+       integration notes state the top's share.
+     - Static IR drop at sign-off on both revisions.
+   * - R14
+     - Minor
+     - An innermost stride that is a multiple of 8 words puts one walker on
+       one bank and caps the total at 3.5.
+     - Workload strides 1, 2, 3 and 5 words, no outer stride a multiple of 8,
+       DMA at one beat in four cycles.
+     - Workload run ``test=workload``.
+
+A small throughput model of the R1 rule (window depth 2, strides 1, 2, 3 and 5
+with DMA traffic, no partial writes) gave 3.8 to 4.0 grants per cycle. It was
+an estimate for planning, and the workload run gives the figure.

@@ -1,0 +1,314 @@
+Tournus-L2X slice specification
+===============================
+
+The slice is one of the eight shared-L2 slices of the NPU. It holds 32 KB of
+tensor data in eight word-interleaved banks of 256 words of 128 bits, and it
+serves the four NPU cores and the NoC DMA port. Each core drives a stride
+walker through its command stream, and the walker turns a tile descriptor into
+128-bit word requests. Requests of the four walkers and of the AXI4 slave wait
+in small request windows. Eight age-ordered bank arbiters grant one request per
+bank per cycle, and a request crossbar and a return crossbar move the data
+between the five ports and the eight banks. Everything runs on one clock,
+``clk_l2``, at 850 MHz.
+
+Word interleaving and latency-tolerant requesters follow the shared-L1
+clusters described in "MemPool Flavors: Between Versatility and
+Specialization in a RISC-V Manycore Cluster" (section "MemPool Flavors",
+Baseline MemPool), where each tile reaches its SPM banks through a
+low-latency interconnect and the cores hide the extra cycles behind a
+scoreboard.
+
+What you see at the ports, the command packets and the configuration
+registers are specified in the interface chapter. This chapter gives the
+structure, the pipeline, the clocking, the floorplan and the budgets from which
+the implementation is derived.
+
+Revisions
+---------
+
+The base revision is built from the frozen RTL. The final revision adds weight
+multicast as a patch to a copy of that RTL and is laid out again in the same
+outline, with the same pins and macro placement. Both are flat, with one level.
+The one-cycle arbitration loop reaches every bank and every port, so a
+partition boundary would cut it.
+
+Units
+-----
+
+============================  ======  ===================================================
+Unit                          Copies  Function
+============================  ======  ===================================================
+Command decoder               4       Splits each core's packets into walks and configuration writes
+Stride walker                 4       Walks a 4-D tile and issues one word address per cycle
+Pending-request queue         4       64-entry FIFO in one fakeregfile_64x64, two-entry registered head
+Write-data buffer             4       Two entries at each core's write port, registered ready
+Request window                5       The WINDOW_DEPTH oldest requests of a port, with data and mask
+Age matrix and bank arbiters  1 + 8   Relative age of all window entries, oldest-first pick per bank
+Request crossbar              1       10-to-1 selection of address, data and mask for each bank
+Bank controller               8       Request register, SRAM wrapper, read register, partial-write merge
+Return crossbar               1       8-to-1 selection of read data and tag for each port
+AXI4 slave                    1       Burst engine, write buffer, read reorder buffer, B and R channels
+Configuration registers       1       Walker strides, age limits and gate enables
+============================  ======  ===================================================
+
+The top module is ``l2x_slice`` with the parameter ``WINDOW_DEPTH`` (accepted
+1 to 3, planned 2). The eight banks are ``fakeram_256x128`` macros and the four
+queues are ``fakeregfile_64x64`` macros, each behind a wrapper. Clock gates and
+the reset register are behind wrappers as well.
+
+A request carries its word address (11 bits, bank in bits 2:0, row in bits
+10:3), a write flag and a tag. A write also carries 128 bits of data and a
+16-bit byte mask. The walker stores address, write flag and tag in its queue.
+Write data comes from the core's write-data buffer in request order and is
+paired with the request when the request enters its window.
+
+The queue's head holds two registered entries. The macro's read address
+depends only on the registered occupancy, and the queue is bypassed while it
+holds fewer than two entries, so the macro never reads and writes one entry on
+the same edge. The kit ships no usable model of ``fakeregfile_64x64``, whose
+LEF has separate read and write ports, so the project keeps its own model
+with the LEF's pins. It returns X when one entry is read and written on one
+edge.
+
+Arbitration
+-----------
+
+The age matrix records, for every pair of window entries, which one entered
+its window first. Entries that enter in the same cycle are ordered by port
+number. A port's oldest entry always competes. A younger entry competes only
+while every older entry of its port is blocked, either by an older oldest
+entry of another port aimed at the same bank or by that bank's busy cycle.
+Both terms come from registered state. This rule gives at most one grant per
+port per cycle, which matches the one-word return path of every port.
+
+The arbiter of bank b grants the competing entry aimed at b that no older
+competing entry aimed at b precedes. This is one AND-OR level over the matrix.
+The grant pops the entry in the same cycle, and the window refills from the
+queue head, one entry per cycle.
+
+A port's age limit sets how many cycles its oldest entry may wait before the
+port's younger entries stop competing. A value of 0 keeps the port strictly in
+order, and the reset value (0xFF) never holds the younger entries back. Among
+competing entries the oldest always wins, so no entry starves.
+
+The ``fakeram_256x128`` bank has no byte mask. A write with a full mask takes
+one bank cycle. A write with a partial mask reads the row, merges the enabled
+bytes into the SRAM output, and writes the row back in the next cycle. The bank
+is busy in the cycle after it grants a partial write.
+
+The grant is the point at which a request takes effect. The interface chapter
+lists the outcome of every pair of requests that can meet on one word, one
+bank or one configuration register. The ordering models (see the chapter on
+ordering models) check these rules at the smallest size at which requests
+collide.
+
+Pipeline and latency
+--------------------
+
+=====  =====  ============  ==============================================================
+Stage  Cycle  Place         Work
+=====  =====  ============  ==============================================================
+W      0      Spine         Pick, grant, pop, request crossbar into the bank request register
+B      1      Bank channel  Bank request register to the SRAM pins
+M      2      Bank channel  SRAM read data into the bank read register, partial-write merge and write-back
+X      3      Spine         Return crossbar into the port return register
+P      4      Port          Port return register drives ``coreN_rd_*``
+=====  =====  ============  ==============================================================
+
+A request written into its window at edge 0 is at the core port during cycle
+4, and the core captures it at edge 5. The specification's limit is 6 cycles,
+so one cycle of margin remains. After a lost arbitration a request can wait
+behind its port's older entry, which is a conflict and lies outside the bound.
+
+In front of the window, a WALK packet accepted at edge n is in the command
+register after edge n, the walker loads it at edge n+1, its first address is
+in the walker's output register after edge n+2, and the queue bypass writes it
+into the window at edge n+3.
+
+Throughput
+----------
+
+Four cores can each receive one grant per cycle, so the peak is 4 core
+requests per cycle. The specification asks for at least 3.5 on the sustained
+mixed-stride workload at a window depth of 2: all four walkers always have a
+request ready, their innermost strides are 1, 2, 3 and 5 words, no outer stride
+is a multiple of 8 words, and the DMA port streams INCR bursts at one beat in
+four cycles. An innermost stride that is a multiple of 8 words would keep one
+walker on one bank and cap the total at 3.5, so the workload avoids it.
+
+The window depth moves the size most. The specification accepts depths of 1
+to 3, and the throughput figure is stated for 2.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk_l2``. The raw ``rst_n``
+clears every ready flop at the first edge at which it is sampled low. The
+logic's reset is ``rst_n`` registered once, with one copy for each region, so
+the reset net has a full cycle to reach the bank channels. The readies rise
+only after the logic has left reset. So no port accepts a transfer while the
+logic behind it is in reset. The interface chapter gives the cycle-exact
+behaviour.
+
+Coarse clock gates are held open while their unit is in reset. A unit that
+looks idle in a random power-up state would otherwise close its gate before
+its reset arrives and wake later with random state.
+
+Clocks, modes and test
+----------------------
+
+=====  ==========  ===========  ======================================================
+Mode   Period      Frequency    Use
+=====  ==========  ===========  ======================================================
+func   1.176 ns    850 MHz      Functional operation; ``scan_en`` is 0
+shift  10 ns       100 MHz      Scan shift; ``scan_en`` is 1
+=====  ==========  ===========  ======================================================
+
+Both modes use 35 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation. Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold
+at the slow and fast corners. There is no asynchronous clock.
+
+Every flop is a scan flop (SDFH). The scan flops are swapped in and stitched by
+the project's own script after global placement, in sixteen chains on
+``scan_in[i]`` and ``scan_out[i]``. Every clock gate is the kit's ICG, with its
+test enable on ``scan_en``, the gates that synthesis infers included, because
+Yosys ties that pin low.
+
+There are two levels of clock gating. A coarse gate sits at the root of each
+unit's subtree: each walker with its queue and write buffer, each window, each
+bank pair, the AXI4 slave and the port return registers. It closes when its
+unit is idle and its GATE_ENABLE bit allows it, and it is held open while the
+unit is in reset. Fine gates on wide enabled registers are inferred in
+synthesis. The clock trunk, the command inputs, the configuration registers and
+the port handshakes stay on the free-running clock.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers.
+
+=================  ============  ===============  ================================================
+Interface          Outside       Inside (func)    Reason
+=================  ============  ===============  ================================================
+Core ports, reset  470 ps        706 ps           The cores' link registers sit at the slice edge
+AXI4               590 ps        586 ps           The NoC switch sits across the channel
+All (shift)        3,000 ps      7,000 ps         The top's test controller at 100 MHz
+=================  ============  ===============  ================================================
+
+Every core and AXI4 input goes straight into a register, and every output comes
+from one, so each side of a port path is one wire and a buffer or two. The
+inside budget above is the period less the outside delay, before 35 ps of
+uncertainty and the register's setup.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle standing upright, so the cores' north and south
+edges are the short ones. Lying down, the only horizontal layer over a bank row
+would be M6, which cannot carry the bank buses. Standing up, two rows of four
+banks face a horizontal spine, and the buses run vertically on M3, M5 and M7.
+
+Sizes
+~~~~~
+
+================================  =================  =====================================
+Item                              Value              Derivation
+================================  =================  =====================================
+Bank macro                        16.72 x 84.0 um    Kit LEF, 1,404.5 um2, 8 instances
+Queue macro                       8.36 x 28.0 um     Kit LEF, 234.1 um2, 4 instances
+Macro area                        12,172 um2         8 x 1,404.5 + 4 x 234.1
+Standard-cell area (plan)         about 7,000 um2    First synthesis, scan netlist at global placement
+Core area at 43 %                 about 28,450 um2   12,172 + 7,000 / 0.43
+Core                              about 119 x 239 um 2:1, heights and widths below
+================================  =================  =====================================
+
+Utilization is the standard-cell area (logic, flops, buffers, clock gates and
+ties, without taps, fill and decap) over the core area less the macro area. It
+and the cell count are measured on the scan netlist at global placement, for
+both revisions. The outline is fixed at RTL freeze at 43 % with the base
+netlist, and the final revision must land near 47 % in the same outline.
+
+Rows
+~~~~
+
+=============  ===========  ===========================================================
+North to south Height (um)  Contents
+=============  ===========  ===========================================================
+North band     10           Core 0 and core 1 port registers, write-data buffers, command decoders
+Bank row A     84           Banks 0 to 3 in two mirrored pairs, each pair's pins facing its channel
+Spine          51           Windows, age matrix, arbiters, both crossbars, port return registers
+Bank row B     84           Banks 4 to 7, as row A
+South band     10           Core 2 and core 3, as the north band
+=============  ===========  ===========================================================
+
+=================  ============  ===========================================================
+West to east       Width (um)    Contents
+=================  ============  ===========================================================
+West strip         28            Walkers and queue macros of cores 0 and 1 at the north end and of cores 2 and 3 at the south end, macro pins facing east; the AXI4 slave between them at the spine
+Bank pair          16.7+11+16.7  Bank (MY), channel with both bank controllers, bank (R0)
+Gap                2             Pairs stand back to back
+Bank pair          16.7+11+16.7  As above
+=================  ============  ===========================================================
+
+The bank's pins all lie on its west edge on M4. In each pair the western bank
+is mirrored (MY) and the eastern one is not (R0), so both face the channel
+between them, and the two pairs stand back to back. The channels are 11 um
+wide, below the 14 um at which the stock tap script places taps, so the
+project's tap script fills them.
+
+Each bank's request bus (about 155 wires) and return bus (128) run from the
+spine into its channel. The busiest cut is the spine's north edge, crossed by
+row A's four buses and the data of cores 0 and 1: about 1,850 wires against
+about 4,000 vertical tracks on M3, M5 and M7 after the grid. The bank macros
+need 50 ps of hold on every input, so the channels keep room for hold buffers
+(about five on each input, placed by repair).
+
+At 7,000 um2 of cells the plan puts about 45 % local density in the spine, 30 %
+in the bands, 45 % in the channels (hold buffers included) and 40 % in the west
+strip. If placement shows any region above about 65 %, logic moves between the
+spine, bands and strip before the rows change.
+
+Pins
+~~~~
+
+=================  =======  ==============================  =====
+Interface          Edge     Place                           Pins
+=================  =======  ==============================  =====
+Core 0, core 1     North    West and east halves            2 x 350
+Core 2, core 3     South    West and east halves            2 x 350
+AXI4               West     Centred on the spine            420
+clk_l2, rst_n      East     At the spine                    2
+Scan               East     Beside the clock                33
+=================  =======  ==============================  =====
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the
+block's supply pins. M8 and M9 belong to the top, whose M8 straps land on the
+M7 straps. Signals stay on M1 to M7. Static IR drop is at most 3 % of the
+supply on each rail, with 4 mW for each bank and 1.5 mW for each queue macro,
+added to the macros' Liberty power. The top's feed points are modelled on the
+M7 straps, and the integration notes state the top strap pitch that this
+assumes. The top's own drop comes on top of the slice's, so the 3 % is the
+slice's share of the chip's budget.
+
+Budgets
+-------
+
+=====================  ==========================================================================
+Budget                 Value
+=====================  ==========================================================================
+Cells, base            About 48,000 (final about 52,000), scan netlist at global placement, without taps, fill and decap
+Loop in stage W        Under 700 ps at SS after clock-to-Q, setup, 35 ps uncertainty and 5 % OCV, out of 1,176 ps
+Bank SRAM              218 ps clock-to-Q (typical view, derated 10 %), 50 ps setup and 50 ps hold on inputs
+Read latency           5 edges against a limit of 6
+Throughput             At least 3.5 core requests granted per cycle at WINDOW_DEPTH 2 on the workload run
+Idle power             Standard-cell power with all ports idle at most 15 % of the workload's
+Threshold voltage      LVT is the main flavour, SLVT at most 32 % of cells
+Clock skew             At most 80 ps
+Static IR drop         At most 3 % of the supply on each rail
+=====================  ==========================================================================
+
+The bank SRAM has a typical Liberty view only, so every figure that rests on
+its timing or power is an estimate.
