@@ -1,0 +1,1899 @@
+// Slice testbench
+
+`timescale 1ns / 1ps
+
+module l2x_slice_tb;
+
+  import l2x_ref_pkg::*;
+
+  localparam longint WATCHDOG_EDGES = 20000;
+
+  typedef struct {
+    logic [63:0] data;
+    bit exact;
+    int delay;
+  } command_item;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0] mask;
+    int delay;
+  } beat_item;
+
+  typedef struct {
+    logic [5:0] id;
+    logic [39:0] address;
+    logic [7:0] len;
+    logic [2:0] size;
+    logic [1:0] burst;
+    logic lock;
+    int delay;
+  } address_item;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0] strobe;
+    logic last;
+    int delay;
+  } w_item;
+
+  // clock and reset
+  real period_ns;
+  logic clk_l2;
+  logic rst_n;
+  longint edge_count;
+  longint label_now;
+
+  // core ports
+  logic cmd_valid [4];
+  wire cmd_ready [4];
+  logic [63:0] cmd_data [4];
+  logic wr_valid [4];
+  wire wr_ready [4];
+  logic [127:0] wr_data [4];
+  logic [15:0] wr_mask [4];
+  wire rd_valid [4];
+  wire [127:0] rd_data [4];
+  wire [7:0] rd_tag [4];
+  wire busy [4];
+
+  // AXI4 port
+  logic [5:0] axi_awid;
+  logic [39:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_awlock;
+  logic axi_awvalid;
+  wire axi_awready;
+  logic [127:0] axi_wdata;
+  logic [15:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_wvalid;
+  wire axi_wready;
+  wire [5:0] axi_bid;
+  wire [1:0] axi_bresp;
+  wire axi_bvalid;
+  logic axi_bready;
+  logic [5:0] axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_arlock;
+  logic axi_arvalid;
+  wire axi_arready;
+  wire [5:0] axi_rid;
+  wire [127:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire axi_rlast;
+  wire axi_rvalid;
+  logic axi_rready;
+
+  // scan
+  logic scan_en;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  l2x_slice dut (
+    .clk_l2          (clk_l2),
+    .rst_n           (rst_n),
+    .core0_cmd_valid (cmd_valid[0]),
+    .core0_cmd_ready (cmd_ready[0]),
+    .core0_cmd_data  (cmd_data[0]),
+    .core0_wr_valid  (wr_valid[0]),
+    .core0_wr_ready  (wr_ready[0]),
+    .core0_wr_data   (wr_data[0]),
+    .core0_wr_mask   (wr_mask[0]),
+    .core0_rd_valid  (rd_valid[0]),
+    .core0_rd_data   (rd_data[0]),
+    .core0_rd_tag    (rd_tag[0]),
+    .core0_busy      (busy[0]),
+    .core1_cmd_valid (cmd_valid[1]),
+    .core1_cmd_ready (cmd_ready[1]),
+    .core1_cmd_data  (cmd_data[1]),
+    .core1_wr_valid  (wr_valid[1]),
+    .core1_wr_ready  (wr_ready[1]),
+    .core1_wr_data   (wr_data[1]),
+    .core1_wr_mask   (wr_mask[1]),
+    .core1_rd_valid  (rd_valid[1]),
+    .core1_rd_data   (rd_data[1]),
+    .core1_rd_tag    (rd_tag[1]),
+    .core1_busy      (busy[1]),
+    .core2_cmd_valid (cmd_valid[2]),
+    .core2_cmd_ready (cmd_ready[2]),
+    .core2_cmd_data  (cmd_data[2]),
+    .core2_wr_valid  (wr_valid[2]),
+    .core2_wr_ready  (wr_ready[2]),
+    .core2_wr_data   (wr_data[2]),
+    .core2_wr_mask   (wr_mask[2]),
+    .core2_rd_valid  (rd_valid[2]),
+    .core2_rd_data   (rd_data[2]),
+    .core2_rd_tag    (rd_tag[2]),
+    .core2_busy      (busy[2]),
+    .core3_cmd_valid (cmd_valid[3]),
+    .core3_cmd_ready (cmd_ready[3]),
+    .core3_cmd_data  (cmd_data[3]),
+    .core3_wr_valid  (wr_valid[3]),
+    .core3_wr_ready  (wr_ready[3]),
+    .core3_wr_data   (wr_data[3]),
+    .core3_wr_mask   (wr_mask[3]),
+    .core3_rd_valid  (rd_valid[3]),
+    .core3_rd_data   (rd_data[3]),
+    .core3_rd_tag    (rd_tag[3]),
+    .core3_busy      (busy[3]),
+    .axi_awid        (axi_awid),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awlen       (axi_awlen),
+    .axi_awsize      (axi_awsize),
+    .axi_awburst     (axi_awburst),
+    .axi_awlock      (axi_awlock),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wlast       (axi_wlast),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_bid         (axi_bid),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_arid        (axi_arid),
+    .axi_araddr      (axi_araddr),
+    .axi_arlen       (axi_arlen),
+    .axi_arsize      (axi_arsize),
+    .axi_arburst     (axi_arburst),
+    .axi_arlock      (axi_arlock),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_rid         (axi_rid),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rlast       (axi_rlast),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  l2x_ref_model model;
+
+  // stimulus queues, filled by the test at rising edges and drained at falling edges
+  command_item cmd_queue [4][$];
+  command_item cmd_current [4];
+  bit cmd_has [4];
+  longint cmd_present_at [4];
+  longint cmd_accept_edge [4];
+  beat_item wr_queue [4][$];
+  beat_item wr_current [4];
+  bit wr_has [4];
+  longint wr_present_at [4];
+  address_item aw_queue [$];
+  address_item aw_current;
+  bit aw_has;
+  longint aw_present_at;
+  w_item w_queue [$];
+  w_item w_current;
+  bit w_has;
+  longint w_present_at;
+  address_item ar_queue [$];
+  address_item ar_current;
+  bit ar_has;
+  longint ar_present_at;
+  int bready_mode;
+  int rready_mode;
+
+  // reset bookkeeping
+  int reset_request;
+  longint reset_first;
+  longint reset_release;
+  bit in_reset;
+  bit checks_on;
+  bit reset_flushed;
+  bit keep_held_commands;
+
+  // output history
+  logic [127:0] last_rd_data [4];
+  logic [7:0] last_rd_tag [4];
+  bit expect_zero_rd [4];
+  logic last_bvalid;
+  logic last_bhandshake;
+  logic [5:0] last_bid;
+  logic [1:0] last_bresp;
+  logic last_rvalid;
+  logic last_rhandshake;
+  logic [5:0] last_rid;
+  logic [127:0] last_rdata;
+  logic [1:0] last_rresp;
+  logic last_rlast;
+  bit expect_zero_b;
+  bit expect_zero_r;
+  logic sampled_busy [4];
+
+  // directed expectations by core and tag
+  logic [127:0] expect_data [4][256];
+  bit expect_set [4][256];
+
+  // read streams that must not pause
+  bit stream_arm [4];
+  bit stream_check [4];
+
+  // figures
+  longint returns_total;
+  longint returns_per_core [4];
+  bit measuring;
+  longint measure_returns;
+  longint measure_edges;
+  longint trace_until;
+  int error_count;
+  int note_count;
+  string test_name;
+  int seed;
+
+  // ---------------------------------------------------------------
+  // reporting
+
+  function automatic void error(string message);
+    error_count++;
+    $display("ERROR: edge %0d: %s", label_now, message);
+    if (error_count >= 8) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    note_count++;
+    $display("note: edge %0d: %s", label_now, message);
+  endfunction
+
+  function automatic void drain_model_errors();
+    while (model.errors.size() > 0) begin
+      error(model.errors.pop_front());
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // clock
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    clk_l2 = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_l2 = ~clk_l2;
+    end
+  end
+
+  always @(posedge clk_l2) begin
+    edge_count <= edge_count + 1;
+  end
+
+  // ---------------------------------------------------------------
+  // output checks at each edge
+
+  function automatic bit in_reset_window(longint label, longint from_offset);
+    if (reset_first < 0) begin
+      return 0;
+    end
+    if (label < reset_first + from_offset) begin
+      return 0;
+    end
+    return reset_release < 0 || label <= reset_release + 1;
+  endfunction
+
+  task automatic check_reset_outputs(longint label);
+    bit readies_low;
+    bit valids_low;
+    readies_low = in_reset_window(label, 1);
+    valids_low = in_reset_window(label, 2);
+
+    // readies cleared through reset, raised the edge after
+    if (readies_low) begin
+      for (int c = 0; c < 4; c++) begin
+        if (cmd_ready[c] !== 1'b0 || wr_ready[c] !== 1'b0) begin
+          error($sformatf("core %0d readies are %b %b in reset (reset sampled from edge %0d)",
+                          c, cmd_ready[c], wr_ready[c], reset_first));
+        end
+      end
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) begin
+        error($sformatf("AXI readies are %b %b %b in reset (reset sampled from edge %0d)",
+                        axi_awready, axi_wready, axi_arready, reset_first));
+      end
+    end
+    if (reset_release >= 0 && label == reset_release + 2) begin
+      for (int c = 0; c < 4; c++) begin
+        if (cmd_ready[c] !== 1'b1 || wr_ready[c] !== 1'b1) begin
+          error($sformatf("core %0d readies are %b %b at the second edge after reset, expected 1",
+                          c, cmd_ready[c], wr_ready[c]));
+        end
+      end
+      if (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1) begin
+        error($sformatf("AXI readies are %b %b %b at the second edge after reset, expected 1",
+                        axi_awready, axi_wready, axi_arready));
+      end
+    end
+
+    // valid outputs and busy low from the second edge of reset
+    if (valids_low) begin
+      for (int c = 0; c < 4; c++) begin
+        if (rd_valid[c] !== 1'b0 || busy[c] !== 1'b0) begin
+          error($sformatf("core %0d rd_valid %b busy %b in reset, expected 0", c, rd_valid[c], busy[c]));
+        end
+      end
+      if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) begin
+        error($sformatf("axi_bvalid %b axi_rvalid %b in reset, expected 0", axi_bvalid, axi_rvalid));
+      end
+    end
+    if (reset_first >= 0 && label == reset_first + 2) begin
+      for (int c = 0; c < 4; c++) begin
+        expect_zero_rd[c] = 1;
+      end
+      expect_zero_b = 1;
+      expect_zero_r = 1;
+    end
+  endtask
+
+  task automatic check_core_outputs(longint label);
+    bit valids_low;
+    valids_low = in_reset_window(label, 2);
+    for (int c = 0; c < 4; c++) begin
+      if (rd_valid[c] === 1'b1) begin
+        expect_zero_rd[c] = 0;
+        if (stream_arm[c]) begin
+          stream_arm[c] = 0;
+          stream_check[c] = 1;
+        end
+        if (!valids_low) begin
+          returns_total++;
+          returns_per_core[c]++;
+          if (measuring) begin
+            measure_returns++;
+          end
+          if (expect_set[c][rd_tag[c]]) begin
+            if (rd_data[c] !== expect_data[c][rd_tag[c]]) begin
+              error($sformatf("core %0d tag %0d: data %032h, but the arbitration order gives %032h",
+                              c, rd_tag[c], rd_data[c], expect_data[c][rd_tag[c]]));
+            end
+            expect_set[c][rd_tag[c]] = 0;
+          end
+          model.read_returned(c, int'(rd_tag[c]), rd_data[c], label);
+        end
+      end else if (rd_valid[c] !== 1'b0) begin
+        error($sformatf("core %0d rd_valid is %b", c, rd_valid[c]));
+      end else begin
+        if (stream_check[c] && model.outstanding_reads(c) > 0) begin
+          error($sformatf("core %0d returned no word although it has %0d reads queued and nothing conflicts",
+                          c, model.outstanding_reads(c)));
+        end
+        if (rd_data[c] !== last_rd_data[c] || rd_tag[c] !== last_rd_tag[c]) begin
+          if (!in_reset_window(label, 1)) begin
+            error($sformatf("core %0d rd_data or rd_tag changed while rd_valid is 0", c));
+          end
+        end
+      end
+      if (expect_zero_rd[c] && (rd_data[c] !== '0 || rd_tag[c] !== '0)) begin
+        error($sformatf("core %0d rd_data %032h rd_tag %0d after reset before any read, expected 0",
+                        c, rd_data[c], rd_tag[c]));
+        expect_zero_rd[c] = 0;
+      end
+      last_rd_data[c] = rd_data[c];
+      last_rd_tag[c] = rd_tag[c];
+
+      // busy follows the walks one cycle late
+      if (busy[c] !== 1'b0 && busy[c] !== 1'b1) begin
+        error($sformatf("core %0d busy is %b", c, busy[c]));
+      end else if (!valids_low) begin
+        int expected;
+        expected = model.busy_expected(c, label);
+        if (expected == 1 && busy[c] !== 1'b1) begin
+          error($sformatf("core %0d busy is 0 while its walk or requests are still active", c));
+        end
+        if (expected == 0 && busy[c] !== 1'b0) begin
+          error($sformatf("core %0d busy is 1 with no walk or request active", c));
+        end
+        if (busy[c] === 1'b0) begin
+          model.busy_low(c, label);
+        end
+      end
+      sampled_busy[c] = busy[c];
+      model.retire_walks(c, label);
+      model.check_due(c, label);
+    end
+  endtask
+
+  task automatic check_axi_outputs(longint label);
+    bit valids_low;
+    bit handshake;
+    valids_low = in_reset_window(label, 2);
+
+    // write response channel
+    if (axi_bvalid === 1'b1 && !valids_low) begin
+      expect_zero_b = 0;
+      handshake = axi_bready;
+      if (last_bvalid && !last_bhandshake && (axi_bid !== last_bid || axi_bresp !== last_bresp)) begin
+        error("B payload changed while axi_bvalid waited for axi_bready");
+      end
+      model.b_seen(axi_bid, axi_bresp, label, handshake);
+      last_bhandshake = handshake;
+    end else begin
+      if (axi_bvalid !== 1'b0) begin
+        error($sformatf("axi_bvalid is %b", axi_bvalid));
+      end
+      if (!in_reset_window(label, 1)) begin
+        if (last_bvalid && !last_bhandshake) begin
+          error("axi_bvalid fell before axi_bready accepted it");
+        end
+        if (axi_bid !== last_bid || axi_bresp !== last_bresp) begin
+          error("axi_bid or axi_bresp changed while axi_bvalid is 0");
+        end
+      end
+      last_bhandshake = 0;
+    end
+    if (expect_zero_b && (axi_bid !== '0 || axi_bresp !== '0)) begin
+      error("axi_bid or axi_bresp is not 0 after reset before any response");
+      expect_zero_b = 0;
+    end
+    last_bvalid = axi_bvalid;
+    last_bid = axi_bid;
+    last_bresp = axi_bresp;
+
+    // read data channel
+    if (axi_rvalid === 1'b1 && !valids_low) begin
+      bit first_seen;
+      expect_zero_r = 0;
+      handshake = axi_rready;
+      first_seen = !(last_rvalid && !last_rhandshake);
+      if (!first_seen && (axi_rid !== last_rid || axi_rdata !== last_rdata
+                          || axi_rresp !== last_rresp || axi_rlast !== last_rlast)) begin
+        error("R payload changed while axi_rvalid waited for axi_rready");
+      end
+      model.r_seen(axi_rid, axi_rdata, axi_rresp, axi_rlast, label, first_seen, handshake);
+      last_rhandshake = handshake;
+    end else begin
+      if (axi_rvalid !== 1'b0) begin
+        error($sformatf("axi_rvalid is %b", axi_rvalid));
+      end
+      if (!in_reset_window(label, 1)) begin
+        if (last_rvalid && !last_rhandshake) begin
+          error("axi_rvalid fell before axi_rready accepted it");
+        end
+        if (axi_rid !== last_rid || axi_rdata !== last_rdata || axi_rresp !== last_rresp
+            || axi_rlast !== last_rlast) begin
+          error("R payload changed while axi_rvalid is 0");
+        end
+      end
+      last_rhandshake = 0;
+    end
+    if (expect_zero_r && (axi_rid !== '0 || axi_rdata !== '0 || axi_rresp !== '0 || axi_rlast !== '0)) begin
+      error("R payload is not 0 after reset before any read data");
+      expect_zero_r = 0;
+    end
+    last_rvalid = axi_rvalid;
+    last_rid = axi_rid;
+    last_rdata = axi_rdata;
+    last_rresp = axi_rresp;
+    last_rlast = axi_rlast;
+  endtask
+
+  // ---------------------------------------------------------------
+  // drivers
+
+  function automatic bit ready_pattern(int mode, longint label);
+    case (mode)
+      0: return 1;
+      1: return $urandom_range(1, 0) == 1;
+      2: return label % 4 == 0;
+      3: return $urandom_range(3, 0) == 0;
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic drive_inputs(longint label);
+    bit accepted [4];
+    bit exact_presented [4];
+    bit any_exact_accepted;
+    bit exact_split;
+
+    // reset input
+    if (reset_request > 0) begin
+      rst_n = 0;
+      reset_request--;
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_first = label;
+        reset_release = -1;
+      end
+    end else begin
+      rst_n = 1;
+      if (in_reset) begin
+        in_reset = 0;
+        reset_release = label;
+      end
+    end
+
+    // drop queued traffic once the reset has been seen
+    if (reset_first >= 0 && label == reset_first + 1) begin
+      for (int c = 0; c < 4; c++) begin
+        cmd_queue[c].delete();
+        wr_queue[c].delete();
+        if (!keep_held_commands) begin
+          cmd_has[c] = 0;
+          wr_has[c] = 0;
+        end
+        stream_check[c] = 0;
+        for (int t = 0; t < 256; t++) begin
+          expect_set[c][t] = 0;
+        end
+      end
+      aw_queue.delete();
+      w_queue.delete();
+      ar_queue.delete();
+      aw_has = 0;
+      w_has = 0;
+      ar_has = 0;
+      reset_flushed = 1;
+    end
+
+    // core command and write data
+    for (int c = 0; c < 4; c++) begin
+      if (!cmd_has[c] && cmd_queue[c].size() > 0) begin
+        cmd_current[c] = cmd_queue[c].pop_front();
+        cmd_has[c] = 1;
+        cmd_present_at[c] = label + cmd_current[c].delay;
+      end
+      cmd_valid[c] = cmd_has[c] && label >= cmd_present_at[c];
+      cmd_data[c] = cmd_has[c] ? cmd_current[c].data : cmd_data[c];
+      accepted[c] = cmd_valid[c] && cmd_ready[c] === 1'b1;
+      exact_presented[c] = cmd_valid[c] && cmd_current[c].exact;
+
+      if (!wr_has[c] && wr_queue[c].size() > 0) begin
+        wr_current[c] = wr_queue[c].pop_front();
+        wr_has[c] = 1;
+        wr_present_at[c] = label + wr_current[c].delay;
+      end
+      wr_valid[c] = wr_has[c] && label >= wr_present_at[c];
+      if (wr_has[c]) begin
+        wr_data[c] = wr_current[c].data;
+        wr_mask[c] = wr_current[c].mask;
+      end
+    end
+
+    // exact walks start together or not at all
+    any_exact_accepted = 0;
+    exact_split = 0;
+    for (int c = 0; c < 4; c++) begin
+      if (exact_presented[c] && accepted[c]) begin
+        any_exact_accepted = 1;
+      end
+      if (exact_presented[c] && !accepted[c]) begin
+        exact_split = 1;
+      end
+    end
+    if (any_exact_accepted && exact_split) begin
+      note("a group of walks was not accepted at one edge, so their timing is not checked");
+      for (int c = 0; c < 4; c++) begin
+        if (exact_presented[c]) begin
+          cmd_current[c].exact = 0;
+        end
+      end
+    end
+
+    // AXI4 address and data
+    if (!aw_has && aw_queue.size() > 0) begin
+      aw_current = aw_queue.pop_front();
+      aw_has = 1;
+      aw_present_at = label + aw_current.delay;
+    end
+    axi_awvalid = aw_has && label >= aw_present_at;
+    if (aw_has) begin
+      axi_awid = aw_current.id;
+      axi_awaddr = aw_current.address;
+      axi_awlen = aw_current.len;
+      axi_awsize = aw_current.size;
+      axi_awburst = aw_current.burst;
+      axi_awlock = aw_current.lock;
+    end
+    if (!w_has && w_queue.size() > 0) begin
+      w_current = w_queue.pop_front();
+      w_has = 1;
+      w_present_at = label + w_current.delay;
+    end
+    axi_wvalid = w_has && label >= w_present_at;
+    if (w_has) begin
+      axi_wdata = w_current.data;
+      axi_wstrb = w_current.strobe;
+      axi_wlast = w_current.last;
+    end
+    if (!ar_has && ar_queue.size() > 0) begin
+      ar_current = ar_queue.pop_front();
+      ar_has = 1;
+      ar_present_at = label + ar_current.delay;
+    end
+    axi_arvalid = ar_has && label >= ar_present_at;
+    if (ar_has) begin
+      axi_arid = ar_current.id;
+      axi_araddr = ar_current.address;
+      axi_arlen = ar_current.len;
+      axi_arsize = ar_current.size;
+      axi_arburst = ar_current.burst;
+      axi_arlock = ar_current.lock;
+    end
+    axi_bready = ready_pattern(bready_mode, label);
+    axi_rready = ready_pattern(rready_mode, label);
+  endtask
+
+  task automatic process_transfers(longint label);
+    // responses first, since requests accepted now cannot affect them
+    check_axi_outputs(label);
+    check_core_outputs(label);
+
+    // commands in core order, so the higher core wins a shared register
+    for (int c = 0; c < 4; c++) begin
+      if (cmd_valid[c] && cmd_ready[c] === 1'b1) begin
+        model.command_accepted(c, cmd_data[c], label, cmd_current[c].exact);
+        cmd_accept_edge[c] = label;
+        cmd_has[c] = 0;
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (wr_valid[c] && wr_ready[c] === 1'b1) begin
+        model.write_beat_accepted(c, wr_data[c], wr_mask[c], label);
+        wr_has[c] = 0;
+      end
+    end
+    if (axi_awvalid && axi_awready === 1'b1) begin
+      model.aw_accepted(axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, label);
+      aw_has = 0;
+    end
+    if (axi_wvalid && axi_wready === 1'b1) begin
+      model.w_accepted(axi_wdata, axi_wstrb, axi_wlast, label);
+      w_has = 0;
+    end
+    if (axi_arvalid && axi_arready === 1'b1) begin
+      model.ar_accepted(axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, label);
+      ar_has = 0;
+    end
+  endtask
+
+  always @(negedge clk_l2) begin
+    longint label;
+    label = edge_count + 1;
+    label_now = label;
+
+    if (label <= trace_until) begin
+      $display("edge %0d rst_n %b cmd v/r %b%b%b%b/%b%b%b%b wr v/r %b%b%b%b/%b%b%b%b rd %b%b%b%b busy %b%b%b%b aw %b/%b w %b/%b ar %b/%b b %b/%b r %b/%b",
+               label, rst_n, cmd_valid[0], cmd_valid[1], cmd_valid[2], cmd_valid[3],
+               cmd_ready[0], cmd_ready[1], cmd_ready[2], cmd_ready[3],
+               wr_valid[0], wr_valid[1], wr_valid[2], wr_valid[3],
+               wr_ready[0], wr_ready[1], wr_ready[2], wr_ready[3],
+               rd_valid[0], rd_valid[1], rd_valid[2], rd_valid[3], busy[0], busy[1], busy[2], busy[3],
+               axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_arvalid, axi_arready,
+               axi_bvalid, axi_bready, axi_rvalid, axi_rready);
+    end
+    drive_inputs(label);
+    if (checks_on || (reset_first >= 0 && label >= reset_first + 1)) begin
+      checks_on = 1;
+      check_reset_outputs(label);
+      process_transfers(label);
+    end
+
+    // the model forgets what reset removed
+    if (reset_first >= 0 && label == reset_first + 1) begin
+      model.reset_state(label);
+      for (int c = 0; c < 4; c++) begin
+        stream_check[c] = 0;
+      end
+    end
+
+    if (label % 8 == 0) begin
+      model.settle(model.oldest_read_lo(label));
+    end
+    if (measuring) begin
+      measure_edges++;
+    end
+    drain_model_errors();
+
+    if (label > WATCHDOG_EDGES) begin
+      error($sformatf("watchdog: test %s did not finish by edge %0d", test_name, WATCHDOG_EDGES));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // stimulus helpers, called at rising edges
+
+  task automatic wait_edges(int count);
+    repeat (count) @(posedge clk_l2);
+  endtask
+
+  function automatic logic [127:0] random_data();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [63:0] walk_packet(bit write, int base, int e0, int e1 = 0, int e2 = 0, int e3 = 0);
+    logic [63:0] packet;
+    packet = '0;
+    packet[63:60] = 4'h1;
+    packet[59] = write;
+    packet[58:48] = base[10:0];
+    packet[47:32] = $urandom;
+    packet[31:24] = e3[7:0];
+    packet[23:16] = e2[7:0];
+    packet[15:8] = e1[7:0];
+    packet[7:0] = e0[7:0];
+    return packet;
+  endfunction
+
+  function automatic logic [63:0] config_packet(int index, logic [47:0] value);
+    logic [63:0] packet;
+    packet = '0;
+    packet[63:60] = 4'h2;
+    packet[59:56] = $urandom;
+    packet[55:48] = index[7:0];
+    packet[47:0] = value;
+    return packet;
+  endfunction
+
+  function automatic logic [47:0] strides(int s0, int s1 = 0, int s2 = 0, int s3 = 0);
+    logic [47:0] value;
+    value[11:0] = s0[11:0];
+    value[23:12] = s1[11:0];
+    value[35:24] = s2[11:0];
+    value[47:36] = s3[11:0];
+    return value;
+  endfunction
+
+  task automatic send_command(int c, logic [63:0] packet, bit exact = 0, int delay = 0);
+    command_item item;
+    item.data = packet;
+    item.exact = exact;
+    item.delay = delay;
+    cmd_queue[c].push_back(item);
+  endtask
+
+  task automatic send_beat(int c, logic [127:0] data, logic [15:0] mask, int delay = 0);
+    beat_item item;
+    item.data = data;
+    item.mask = mask;
+    item.delay = delay;
+    wr_queue[c].push_back(item);
+  endtask
+
+  function automatic logic [15:0] random_mask();
+    case ($urandom_range(7, 0))
+      0, 1, 2: return 16'hffff;
+      3: return 16'h0000;
+      4: return 16'h0001 << $urandom_range(15, 0);
+      5: return 16'hfffe;
+      default: return $urandom;
+    endcase
+  endfunction
+
+  task automatic send_beats(int c, int count, bit random_masks, int max_delay = 0);
+    for (int i = 0; i < count; i++) begin
+      send_beat(c, random_data(), random_masks ? random_mask() : 16'hffff,
+                max_delay > 0 ? $urandom_range(max_delay, 0) : 0);
+    end
+  endtask
+
+  function automatic logic [15:0] lane_strobe(longint address, logic [2:0] size, bit first);
+    longint bytes;
+    longint aligned;
+    int low;
+    int high;
+    logic [15:0] strobe;
+    bytes = longint'(1) << size;
+    aligned = (address / bytes) * bytes;
+    low = int'(address % 16);
+    high = int'(aligned % 16) + int'(bytes) - 1;
+    if (high > 15) begin
+      high = 15;
+    end
+    strobe = '0;
+    for (int b = low; b <= high; b++) begin
+      strobe[b] = 1;
+    end
+    return strobe;
+  endfunction
+
+  task automatic axi_write(logic [5:0] id, logic [39:0] address, int len, int size, int burst,
+                           bit lock = 0, int aw_delay = 0, int w_delay = 0, bit random_strobes = 0);
+    address_item item;
+    bit bad;
+    item.id = id;
+    item.address = address;
+    item.len = len[7:0];
+    item.size = size[2:0];
+    item.burst = burst[1:0];
+    item.lock = lock;
+    item.delay = aw_delay;
+    aw_queue.push_back(item);
+    bad = l2x_ref_model::burst_is_bad(item.len, item.size, item.burst);
+    for (int i = 0; i <= len; i++) begin
+      w_item beat;
+      longint byte_address;
+      beat.data = random_data();
+      if (bad || size > 4) begin
+        beat.strobe = $urandom;
+      end else begin
+        byte_address = l2x_ref_model::beat_address(address, item.len, item.size, item.burst, i);
+        beat.strobe = lane_strobe(byte_address, item.size, i == 0);
+      end
+      if (random_strobes) begin
+        beat.strobe = beat.strobe & random_mask();
+      end
+      beat.last = (i == len);
+      beat.delay = w_delay;
+      w_queue.push_back(beat);
+    end
+  endtask
+
+  task automatic axi_read(logic [5:0] id, logic [39:0] address, int len, int size, int burst,
+                          bit lock = 0, int delay = 0);
+    address_item item;
+    item.id = id;
+    item.address = address;
+    item.len = len[7:0];
+    item.size = size[2:0];
+    item.burst = burst[1:0];
+    item.lock = lock;
+    item.delay = delay;
+    ar_queue.push_back(item);
+  endtask
+
+  function automatic bit core_quiet(int c);
+    return model.core_idle(c) && cmd_queue[c].size() == 0 && !cmd_has[c] && sampled_busy[c] === 1'b0;
+  endfunction
+
+  function automatic bit axi_quiet();
+    return model.axi_idle() && aw_queue.size() == 0 && w_queue.size() == 0 && ar_queue.size() == 0
+           && !aw_has && !w_has && !ar_has;
+  endfunction
+
+  task automatic wait_core_idle(int c, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!core_quiet(c)) begin
+      @(posedge clk_l2);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("core %0d did not become idle within %0d cycles (%0d reads outstanding, busy %b)",
+                        c, limit, model.outstanding_reads(c), sampled_busy[c]));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_all_idle(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!(core_quiet(0) && core_quiet(1) && core_quiet(2) && core_quiet(3) && axi_quiet())) begin
+      @(posedge clk_l2);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("the slice did not become idle within %0d cycles (AXI idle %0d, busy %b%b%b%b)",
+                        limit, axi_quiet(), sampled_busy[0], sampled_busy[1], sampled_busy[2], sampled_busy[3]));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    // let busy settle for the ordering of later requests
+    wait_edges(2);
+  endtask
+
+  task automatic apply_reset(int cycles);
+    reset_flushed = 0;
+    reset_request = cycles;
+    while (!reset_flushed) begin
+      @(posedge clk_l2);
+    end
+  endtask
+
+  task automatic wait_reset_done();
+    while (in_reset || reset_request > 0) begin
+      @(posedge clk_l2);
+    end
+  endtask
+
+  // Write count words from first with all four cores, conflict-free in lockstep
+  task automatic fill_words(int first, int count);
+    int per_core;
+    per_core = count / 4;
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, config_packet(c, strides(4, 1024)));
+      if (per_core > 256) begin
+        send_command(c, walk_packet(1, first + c, 255, per_core / 256 - 1));
+      end else begin
+        send_command(c, walk_packet(1, first + c, per_core - 1));
+      end
+      send_beats(c, per_core, 0);
+    end
+    wait_all_idle(per_core * 4 + 500);
+  endtask
+
+  // Words that a model read would see now, for directed expectations
+  function automatic logic [127:0] settled_word(int word);
+    if (model.history[word].size() != 0 || model.base_known[word] != 16'hffff) begin
+      error($sformatf("bench: word %0d is not settled for a directed check", word));
+    end
+    return model.base_data[word];
+  endfunction
+
+  function automatic logic [127:0] merge(logic [127:0] old_data, logic [127:0] new_data, logic [15:0] mask);
+    logic [127:0] result;
+    for (int b = 0; b < 16; b++) begin
+      result[8*b +: 8] = mask[b] ? new_data[8*b +: 8] : old_data[8*b +: 8];
+    end
+    return result;
+  endfunction
+
+  task automatic expect_read(int c, int tag, logic [127:0] data);
+    expect_data[c][tag % 256] = data;
+    expect_set[c][tag % 256] = 1;
+  endtask
+
+  task automatic set_all_strides(logic [47:0] value);
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, config_packet(c, value));
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // workload: four long mixed-stride read walks and a DMA stream
+
+  bit dma_stop;
+  bit dma_running;
+
+  task automatic dma_stream();
+    int round;
+    round = 0;
+    dma_running = 1;
+    while (!dma_stop) begin
+      int write_word;
+      int read_word;
+      write_word = 1792 + (round * 16) % 256;
+      read_word = (round * 144 + 40) % 2048;
+
+      // write burst at one beat in four cycles
+      axi_write(round[5:0], 40'(write_word * 16), 15, 4, 1, 0, 0, 3);
+      while (!axi_quiet()) begin
+        @(posedge clk_l2);
+      end
+
+      // read burst, accepted at one beat in four cycles
+      axi_read(round[5:0] + 6'd1, 40'(read_word * 16), 15, 4, 1);
+      while (!axi_quiet()) begin
+        @(posedge clk_l2);
+      end
+      round++;
+    end
+    dma_running = 0;
+  endtask
+
+  task automatic test_workload();
+    int inner [4];
+    int outer [4];
+    int base [4];
+    real figure;
+    inner = '{1, 2, 3, 5};
+    outer = '{67, 131, 197, 261};
+    base = '{0, 300, 600, 900};
+
+    $display("filling all 2048 words");
+    fill_words(0, 2048);
+
+    $display("starting four read walks of 1536 words and the DMA stream");
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, config_packet(c, strides(inner[c], outer[c])));
+      send_command(c, walk_packet(0, base[c], 63, 23));
+    end
+    rready_mode = 2;
+    bready_mode = 0;
+    dma_stop = 0;
+    fork
+      dma_stream();
+    join_none
+
+    // measure once the queues have filled
+    wait_edges(100);
+    measuring = 1;
+    $display("FIGURE workload_start_ns %0.3f", $realtime);
+    wait_edges(1000);
+    measuring = 0;
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
+    for (int c = 0; c < 4; c++) begin
+      if (model.outstanding_reads(c) < 8) begin
+        error($sformatf("core %0d ran out of requests inside the measured window", c));
+      end
+    end
+    figure = real'(measure_returns) / real'(measure_edges);
+    $display("%0d core reads returned in %0d cycles", measure_returns, measure_edges);
+    $display("FIGURE core_accepts_per_cycle %0.3f", figure);
+
+    // drain, then leave every port idle
+    dma_stop = 1;
+    while (dma_running) begin
+      @(posedge clk_l2);
+    end
+    wait_all_idle(6000);
+    rready_mode = 0;
+    $display("FIGURE idle_start_ns %0.3f", $realtime);
+    wait_edges(400);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+  endtask
+
+  // ---------------------------------------------------------------
+  // conflict-free read latency
+
+  task automatic exact_group(logic [47:0] stride_value, int e0, int e1, int e2, int first_base, int cores);
+    wait_all_idle();
+    set_all_strides(stride_value);
+    wait_all_idle();
+    for (int c = 0; c < cores; c++) begin
+      send_command(c, walk_packet(0, first_base + c, e0, e1, e2), 1);
+    end
+    wait_all_idle();
+  endtask
+
+  task automatic test_latency();
+    $display("filling words 0 to 1023");
+    fill_words(0, 1024);
+
+    $display("four cores in lockstep on distinct banks");
+    exact_group(strides(1), 63, 0, 0, 0, 4);
+    exact_group(strides(3, 40), 15, 3, 0, 8, 4);
+    exact_group(strides(-1), 31, 0, 0, 600, 4);
+    exact_group(strides(5, -77, 200), 3, 3, 3, 300, 4);
+    exact_group(strides(9, 2), 20, 1, 0, 16, 4);
+
+    $display("one bank back to back");
+    exact_group(strides(8), 15, 0, 0, 104, 4);
+
+    $display("single cores and single words");
+    for (int c = 0; c < 4; c++) begin
+      wait_all_idle();
+      send_command(c, walk_packet(0, 37 * c + 5, 0), 1);
+      wait_all_idle();
+      send_command(c, walk_packet(0, 11 * c + 700, 6), 1);
+    end
+    wait_all_idle();
+
+    if (model.max_exact_latency == 0) begin
+      error("no conflict-free read was measured");
+    end
+    $display("FIGURE unloaded_read_latency_cycles %0d", model.max_exact_latency);
+  endtask
+
+  // ---------------------------------------------------------------
+  // reset in mid-traffic
+
+  task automatic start_mixed_traffic(int length);
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, walk_packet(0, 64 * c, length));
+      send_command(c, walk_packet(1, 64 * c + 256, length / 2));
+      send_beats(c, length / 2 + 1, 1, 2);
+      send_command(c, walk_packet(0, 64 * c + 256, length / 2));
+    end
+    for (int i = 0; i < 4; i++) begin
+      axi_write(6'(i), 40'((400 + 8 * i) * 16), 7, 4, 1, 0, i, 0);
+      axi_read(6'(i + 8), 40'((100 + 8 * i) * 16), 7, 4, 1);
+    end
+  endtask
+
+  task automatic supply_missing_beats();
+    for (int c = 0; c < 4; c++) begin
+      int needed;
+      needed = model.beats_needed(c) - wr_queue[c].size() - (wr_has[c] ? 1 : 0);
+      if (needed > 0) begin
+        send_beats(c, needed, 1);
+      end
+    end
+  endtask
+
+  task automatic test_reset();
+    $display("filling words 0 to 511");
+    fill_words(0, 512);
+    set_all_strides(strides(1));
+    wait_all_idle();
+    bready_mode = 1;
+    rready_mode = 1;
+
+    // reset with whatever each core is presenting held through it
+    $display("reset in mid-traffic, held core packets and beats");
+    start_mixed_traffic(40);
+    wait_edges(45);
+    keep_held_commands = 1;
+    apply_reset(4);
+    keep_held_commands = 0;
+    axi_write(6'h21, 40'(7 * 16), 0, 4, 1);
+    axi_read(6'h22, 40'(15 * 16), 0, 4, 1);
+    wait_reset_done();
+    wait_edges(3);
+    supply_missing_beats();
+    wait_all_idle();
+
+    $display("reading back after reset");
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, walk_packet(0, 128 * c, 127));
+    end
+    wait_all_idle();
+
+    // reset with fresh packets held through it and exact timing after it
+    $display("reset with exact walks waiting on every core");
+    start_mixed_traffic(60);
+    while (cmd_queue[0].size() + cmd_queue[1].size() + cmd_queue[2].size() + cmd_queue[3].size() > 0
+           || cmd_has[0] || cmd_has[1] || cmd_has[2] || cmd_has[3]) begin
+      @(posedge clk_l2);
+    end
+    wait_edges(5);
+    apply_reset(3);
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, walk_packet(0, c + 80, 3), 1);
+      send_beat(c, random_data(), random_mask());
+    end
+    axi_write(6'h31, 40'(23 * 16), 0, 4, 1);
+    axi_read(6'h32, 40'(31 * 16), 0, 4, 1);
+    wait_reset_done();
+    wait_all_idle();
+
+    // short pulses
+    $display("reset pulses of one and two cycles in mid-traffic");
+    start_mixed_traffic(30);
+    wait_edges(20);
+    keep_held_commands = 1;
+    apply_reset(1);
+    keep_held_commands = 0;
+    wait_reset_done();
+    wait_edges(3);
+    supply_missing_beats();
+    wait_all_idle();
+    start_mixed_traffic(30);
+    wait_edges(33);
+    keep_held_commands = 1;
+    apply_reset(2);
+    keep_held_commands = 0;
+    wait_reset_done();
+    wait_edges(3);
+    supply_missing_beats();
+    wait_all_idle();
+
+    // a reset while a write walk waits for its data
+    $display("reset while a write walk waits for beats");
+    send_command(0, walk_packet(1, 200, 9));
+    send_beats(0, 4, 0);
+    wait_edges(20);
+    apply_reset(2);
+    wait_reset_done();
+    send_command(1, walk_packet(0, 200, 9));
+    wait_all_idle();
+  endtask
+
+  // ---------------------------------------------------------------
+  // request windows and queues
+
+  // Hold a write at the queue head so that the reads behind it fill the queue
+  task automatic full_queue_stream(int c, int write_word, int read_base, int reads);
+    wait_all_idle();
+    send_command(c, walk_packet(1, write_word, 0));
+    send_command(c, walk_packet(0, read_base, reads - 1));
+    wait_edges(reads + 10 > 90 ? 90 : reads + 10);
+    stream_arm[c] = 1;
+    send_beat(c, random_data(), random_mask());
+    wait_core_idle(c);
+    stream_arm[c] = 0;
+    stream_check[c] = 0;
+  endtask
+
+  task automatic test_window();
+    $display("filling words 0 to 1023");
+    fill_words(0, 1024);
+    set_all_strides(strides(1));
+    wait_all_idle();
+
+    // one port, two entries, two free banks after a lost arbitration
+    $display("core ports: an entry that loses its bank and a younger entry at a free bank");
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (a != b) begin
+          int bank;
+          bank = (a + 2 * b) % 8;
+          wait_all_idle();
+          send_command(a, walk_packet(0, 8 * (a + 4 * b) + bank, 0));
+          send_command(b, walk_packet(0, 8 * (a + 4 * b + 20) + bank, 2));
+          wait_all_idle();
+
+          // the same with a partial write holding the bank busy
+          send_beat(a, random_data(), 16'h00ff);
+          wait_edges(2);
+          send_command(a, walk_packet(1, 8 * (a + 4 * b + 40) + bank, 0));
+          send_command(b, walk_packet(0, 8 * (a + 4 * b + 60) + bank, 2));
+          wait_all_idle();
+        end
+      end
+    end
+
+    $display("DMA port: short bursts against cores holding banks");
+    bready_mode = 1;
+    rready_mode = 1;
+    set_all_strides(strides(8));
+    wait_all_idle();
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < 3; c++) begin
+        send_command(c, walk_packet(0, 512 + 8 * round + 2 + c, 40));
+      end
+      for (int i = 0; i < 8; i++) begin
+        axi_read(6'(i), 40'((8 * i + 2 + round + i % 3) * 16), 1 + i % 3, 4, 1, 0, i % 2);
+      end
+      axi_write(6'h3f, 40'((300 + round * 8 + 2) * 16), 3, 4, 1);
+      for (int i = 0; i < 4; i++) begin
+        axi_read(6'(i + 16), 40'((300 + round * 8 + i) * 16), 2, 4, 1);
+      end
+      wait_all_idle();
+    end
+    set_all_strides(strides(1));
+    wait_all_idle();
+
+    // a full queue popped back to back, 300 reads for tag wrap
+    $display("full queue drained back to back, 300 reads");
+    full_queue_stream(0, 900, 600, 300);
+
+    $display("queue near full");
+    for (int n = 62; n <= 67; n++) begin
+      full_queue_stream(n % 4, 901 + n, 100 + 3 * n, n);
+    end
+
+    $display("queue near empty");
+    for (int c = 0; c < 4; c++) begin
+      for (int n = 1; n <= 3; n++) begin
+        send_command(c, walk_packet(0, 40 * c + 7 * n, n - 1));
+      end
+      send_beats(c, 3, 1);
+      send_command(c, walk_packet(1, 40 * c + 200, 0));
+      send_command(c, walk_packet(1, 40 * c + 210, 1));
+      send_command(c, walk_packet(0, 40 * c + 200, 0));
+      send_command(c, walk_packet(0, 40 * c + 210, 1));
+    end
+    wait_all_idle();
+    for (int c = 0; c < 4; c++) begin
+      for (int n = 0; n < 4; n++) begin
+        send_command(c, walk_packet(0, 40 * c + 7 * n + 3, 0), 0, n);
+        wait_edges(n);
+      end
+    end
+    wait_all_idle();
+  endtask
+
+  // ---------------------------------------------------------------
+  // one word from several ports
+
+  localparam int OP_READ = 0;
+  localparam int OP_WRITE = 1;
+
+  // Two single-word walks; the one that enters its window first takes effect first
+  task automatic word_pair(int a, int op_a, logic [15:0] mask_a, int b, int op_b, logic [15:0] mask_b,
+                           int offset, int word, int observer);
+    logic [127:0] old_data;
+    logic [127:0] data_a;
+    logic [127:0] data_b;
+    logic [127:0] final_data;
+    int tag_a;
+    int tag_b;
+    bit a_first;
+    wait_all_idle();
+    while (!(core_quiet(a) && core_quiet(b))) begin
+      @(posedge clk_l2);
+    end
+    old_data = settled_word(word);
+    tag_a = model.tag_counter[a];
+    tag_b = model.tag_counter[b];
+    data_a = random_data();
+    data_b = random_data();
+    if (op_a == OP_WRITE) begin
+      send_beat(a, data_a, mask_a);
+    end
+    if (op_b == OP_WRITE) begin
+      send_beat(b, data_b, mask_b);
+    end
+    wait_edges(3);
+    send_command(a, walk_packet(op_a, word, 0), 0, offset < 0 ? -offset : 0);
+    send_command(b, walk_packet(op_b, word, 0), 0, offset > 0 ? offset : 0);
+    while (cmd_has[a] || cmd_has[b] || cmd_queue[a].size() > 0 || cmd_queue[b].size() > 0) begin
+      @(posedge clk_l2);
+    end
+    a_first = cmd_accept_edge[a] < cmd_accept_edge[b] || (cmd_accept_edge[a] == cmd_accept_edge[b] && a < b);
+
+    // expected values in arbitration order
+    if (op_a == OP_READ && op_b == OP_WRITE) begin
+      expect_read(a, tag_a, a_first ? old_data : merge(old_data, data_b, mask_b));
+      final_data = merge(old_data, data_b, mask_b);
+    end else if (op_a == OP_WRITE && op_b == OP_READ) begin
+      expect_read(b, tag_b, a_first ? merge(old_data, data_a, mask_a) : old_data);
+      final_data = merge(old_data, data_a, mask_a);
+    end else if (op_a == OP_WRITE && op_b == OP_WRITE) begin
+      if (a_first) begin
+        final_data = merge(merge(old_data, data_a, mask_a), data_b, mask_b);
+      end else begin
+        final_data = merge(merge(old_data, data_b, mask_b), data_a, mask_a);
+      end
+    end else begin
+      expect_read(a, tag_a, old_data);
+      expect_read(b, tag_b, old_data);
+      final_data = old_data;
+    end
+    while (!(core_quiet(a) && core_quiet(b))) begin
+      @(posedge clk_l2);
+    end
+    wait_edges(2);
+
+    // a later read from a third core sees the final value
+    expect_read(observer, model.tag_counter[observer], final_data);
+    send_command(observer, walk_packet(0, word, 0));
+    wait_core_idle(observer);
+  endtask
+
+  // Cores 2 and 3 and the DMA port crowd the bank of the word
+  task automatic crowd_bank(int word, int length);
+    send_command(2, config_packet(2, strides(8)));
+    send_command(3, config_packet(3, strides(8)));
+    send_command(2, walk_packet(0, (word + 8) % 2048, length));
+    send_command(3, walk_packet(0, (word + 16) % 2048, length));
+    axi_read(6'h11, 40'(((word + 24) % 2048) * 16), length / 4, 4, 1);
+    axi_read(6'h12, 40'(((word + 32) % 2048) * 16), 0, 4, 0);
+  endtask
+
+  task automatic test_collision();
+    int pairs [4][2];
+    pairs = '{'{0, 1}, '{0, 3}, '{1, 2}, '{2, 3}};
+
+    $display("filling words 0 to 511");
+    fill_words(0, 512);
+    set_all_strides(strides(1));
+    wait_all_idle();
+
+    $display("same word, same edge and one edge apart");
+    for (int p = 0; p < 4; p++) begin
+      int a;
+      int b;
+      int observer;
+      a = pairs[p][0];
+      b = pairs[p][1];
+      observer = 6 - a - b - (a == 0 && b == 3 ? 0 : 0);
+      observer = (a != 1 && b != 1) ? 1 : ((a != 2 && b != 2) ? 2 : 0);
+      for (int offset = -1; offset <= 1; offset++) begin
+        word_pair(a, OP_READ, 16'hffff, b, OP_WRITE, 16'hffff, offset, 16 * p + 3 + offset, observer);
+        word_pair(a, OP_WRITE, 16'hffff, b, OP_READ, 16'hffff, offset, 16 * p + 67 + offset, observer);
+        word_pair(a, OP_WRITE, 16'hffff, b, OP_WRITE, 16'hffff, offset, 16 * p + 131 + offset, observer);
+        word_pair(a, OP_WRITE, 16'h0f0f, b, OP_READ, 16'hffff, offset, 16 * p + 195 + offset, observer);
+        word_pair(a, OP_READ, 16'hffff, b, OP_WRITE, 16'h8001, offset, 16 * p + 259 + offset, observer);
+        word_pair(a, OP_WRITE, 16'h00ff, b, OP_WRITE, 16'hf0f0, offset, 16 * p + 323 + offset, observer);
+        word_pair(a, OP_WRITE, 16'h0000, b, OP_WRITE, 16'hffff, offset, 16 * p + 387 + offset, observer);
+      end
+    end
+
+    $display("same word with the bank crowded and age limits 0, 1, 2 and 255");
+    for (int limit_index = 0; limit_index < 4; limit_index++) begin
+      int limit;
+      int word;
+      limit = limit_index == 3 ? 255 : limit_index;
+      wait_all_idle();
+      for (int port = 0; port < 5; port++) begin
+        send_command(port % 4, config_packet(4 + port, 48'(limit)));
+      end
+      wait_all_idle();
+      word = 5 + 8 * limit_index;
+      crowd_bank(word, 30);
+      wait_edges(12);
+      word_pair(0, OP_READ, 16'hffff, 1, OP_WRITE, 16'hffff, 0, word, 0);
+      crowd_bank(word + 1, 30);
+      wait_edges(12);
+      word_pair(0, OP_WRITE, 16'h3c3c, 1, OP_READ, 16'hffff, 0, word + 1, 1);
+      wait_all_idle();
+    end
+
+    $display("strict order under contention");
+    send_command(0, config_packet(4, 48'h0));
+    send_command(3, config_packet(6, 48'h0));
+    send_command(1, config_packet(5, 48'h3));
+    send_command(2, config_packet(7, 48'h1));
+    send_command(1, config_packet(8, 48'h0));
+    wait_all_idle();
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, config_packet(c, strides(1 + 2 * c, 5)));
+      send_command(c, walk_packet(0, 16 * c, 40, 1));
+    end
+    for (int i = 0; i < 6; i++) begin
+      axi_read(6'(i), 40'((24 * i) * 16), 7, 4, 1);
+    end
+    wait_all_idle();
+
+    $display("partial writes from several ports");
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, config_packet(c, strides(4)));
+      send_command(c, walk_packet(1, c, 31));
+      send_beats(c, 32, 1, 1);
+      send_command(c, walk_packet(0, (c + 1) % 4, 31));
+    end
+    axi_write(6'h05, 40'(8 * 16), 7, 4, 1, 0, 0, 1, 1);
+    wait_all_idle();
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, config_packet(c, strides(1)));
+      send_command(c, walk_packet(0, 32 * c, 31));
+    end
+    wait_all_idle();
+    for (int c = 0; c < 5; c++) begin
+      send_command(c % 4, config_packet(4 + c, 48'hff));
+    end
+    wait_all_idle();
+  endtask
+
+  // ---------------------------------------------------------------
+  // AXI4 bursts
+
+  localparam int FIXED = 0;
+  localparam int INCR = 1;
+  localparam int WRAP = 2;
+
+  // Write a burst, wait for its response, then read it back with the same shape
+  task automatic axi_round_trip(logic [39:0] address, int len, int size, int burst, bit lock = 0,
+                                int aw_delay = 0, bit random_strobes = 0);
+    logic [5:0] id;
+    id = $urandom;
+    axi_write(id, address, len, size, burst, lock, aw_delay, 0, random_strobes);
+    while (!axi_quiet()) begin
+      @(posedge clk_l2);
+    end
+    axi_read(id ^ 6'h2a, address, len, size, burst, lock);
+    while (!axi_quiet()) begin
+      @(posedge clk_l2);
+    end
+  endtask
+
+  function automatic logic [39:0] high_bits(logic [14:0] low);
+    logic [39:0] address;
+    address = {$urandom, $urandom};
+    address[14:0] = low;
+    return address;
+  endfunction
+
+  task automatic test_axi();
+    $display("filling words 0 to 1023");
+    fill_words(0, 1024);
+    set_all_strides(strides(1));
+    wait_all_idle();
+    bready_mode = 1;
+    rready_mode = 1;
+
+    $display("INCR, full width");
+    axi_round_trip(40'(10 * 16), 0, 4, INCR);
+    axi_round_trip(40'h1230, 7, 4, INCR);
+    axi_round_trip(40'h1000, 255, 4, INCR);
+    axi_round_trip(40'h2005, 3, 4, INCR);
+
+    $display("narrow and unaligned");
+    axi_round_trip(40'h3004, 7, 2, INCR);
+    axi_round_trip(40'h3103, 20, 0, INCR);
+    axi_round_trip(40'h3201, 5, 1, INCR);
+    axi_round_trip(40'h330a, 9, 3, INCR);
+    axi_read(6'h07, 40'h3100, 15, 0, INCR);
+
+    $display("FIXED");
+    axi_round_trip(40'h1500, 3, 4, FIXED);
+    axi_round_trip(40'h1508, 7, 2, FIXED);
+    axi_round_trip(40'h1523, 15, 0, FIXED);
+
+    $display("WRAP");
+    axi_round_trip(40'h2030, 3, 4, WRAP);
+    axi_round_trip(40'h2110, 1, 4, WRAP);
+    axi_round_trip(40'h2270, 7, 4, WRAP);
+    axi_round_trip(40'h23a0, 15, 4, WRAP);
+    axi_round_trip(40'h2408, 3, 2, WRAP);
+    axi_round_trip(40'h2528, 7, 3, WRAP);
+    axi_round_trip(40'h2602, 7, 0, WRAP);
+
+    $display("4 KB boundary, top of the window and address bits that are not decoded");
+    axi_round_trip(40'h0fc0, 7, 4, INCR);
+    axi_round_trip(40'h7fc0, 7, 4, INCR);
+    axi_round_trip(40'h7ff8, 3, 3, INCR);
+    axi_round_trip(high_bits(15'h1230), 3, 4, INCR);
+    axi_round_trip(high_bits(15'h7ff0), 2, 4, INCR);
+    axi_round_trip(40'hff_ffff_fff0, 3, 4, INCR);
+    axi_read(6'h09, high_bits(15'h0120), 7, 4, INCR);
+
+    $display("exclusive access");
+    axi_round_trip(40'h1700, 3, 4, INCR, 1);
+    axi_round_trip(40'h1740, 0, 2, FIXED, 1);
+
+    $display("bursts answered SLVERR");
+    axi_round_trip(40'h1800, 3, 4, 3);
+    axi_round_trip(40'h1840, 1, 5, INCR);
+    axi_round_trip(40'h1880, 0, 7, FIXED);
+    axi_round_trip(40'h18c0, 2, 4, WRAP);
+    axi_round_trip(40'h1900, 4, 4, WRAP);
+    axi_round_trip(40'h1940, 31, 4, WRAP);
+    axi_round_trip(40'h1a00, 0, 4, WRAP);
+    axi_read(6'h0a, 40'h1800, 15, 4, INCR);
+
+    $display("write data ahead of its address, partial strobes");
+    axi_round_trip(40'h1b00, 7, 4, INCR, 0, 12, 1);
+    axi_round_trip(40'h1c00, 3, 4, INCR, 0, 5, 1);
+
+    $display("many bursts outstanding, back-pressure on B and R");
+    bready_mode = 3;
+    rready_mode = 3;
+    for (int i = 0; i < 12; i++) begin
+      axi_write(6'(i), 40'((600 + 9 * i) * 16), i % 5, 4, i % 3 == 2 ? WRAP : INCR, 0, i % 3, i % 2, i % 4 == 0);
+      axi_read(6'(i + 20), 40'((600 + 7 * i) * 16), i % 4 == 3 ? 3 : i % 6, 4, i % 4 == 3 ? WRAP : INCR);
+    end
+    axi_write(6'h3f, 40'h1d00, 2, 6, INCR);
+    axi_read(6'h3e, 40'h1d00, 2, 6, INCR);
+    wait_all_idle();
+
+    $display("AXI4 and cores on the same words");
+    bready_mode = 1;
+    rready_mode = 1;
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, walk_packet(c % 2, 600 + 16 * c, 15));
+      if (c % 2 == 1) begin
+        send_beats(c, 16, 1, 1);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      axi_write(6'(i), 40'((600 + 16 * i + 4) * 16), 7, 4, INCR, 0, 0, 1, 1);
+      axi_read(6'(i + 8), 40'((600 + 16 * i) * 16), 15, 4, INCR);
+    end
+    wait_all_idle();
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, walk_packet(0, 600 + 16 * c, 15));
+    end
+    axi_read(6'h1, 40'(600 * 16), 63, 4, INCR);
+    wait_all_idle();
+    bready_mode = 0;
+    rready_mode = 0;
+  endtask
+
+  // ---------------------------------------------------------------
+  // configuration packets
+
+  task automatic test_config();
+    $display("filling words 0 to 1023");
+    fill_words(0, 1024);
+    set_all_strides(strides(1));
+    wait_all_idle();
+
+    $display("NOP and reserved packet types");
+    for (int type_code = 0; type_code < 16; type_code++) begin
+      if (type_code != 1 && type_code != 2) begin
+        logic [63:0] packet;
+        packet = {$urandom, $urandom};
+        packet[63:60] = 4'(type_code);
+        send_command(type_code % 4, packet);
+      end
+    end
+    wait_edges(20);
+    wait_all_idle();
+
+    $display("writes to unused register indices");
+    send_command(0, config_packet(8'h0a, strides(7, 3)));
+    send_command(1, config_packet(8'h10, strides(7, 3)));
+    send_command(2, config_packet(8'h40, strides(7, 3)));
+    send_command(3, config_packet(8'h80, strides(7, 3)));
+    send_command(0, config_packet(8'h81, strides(7, 3)));
+    send_command(1, config_packet(8'hff, strides(7, 3)));
+    send_command(2, config_packet(8'h42, strides(7, 3)));
+    send_command(3, config_packet(8'h83, strides(7, 3)));
+    wait_all_idle();
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, walk_packet(0, 100 * c, 7, 1));
+    end
+    wait_all_idle();
+
+    $display("strides written by other cores while walks run");
+    send_command(0, walk_packet(0, 0, 63, 1));
+    send_command(1, walk_packet(0, 300, 63, 1));
+    wait_edges(8);
+    send_command(2, config_packet(0, strides(3, 100)));
+    send_command(3, config_packet(1, strides(-5, 9)));
+    send_command(2, config_packet(9, 48'h0));
+    send_command(3, config_packet(8, 48'h2));
+    send_command(2, config_packet(9, 48'h5a5a));
+    send_command(3, config_packet(9, 48'h7fff));
+    wait_all_idle();
+    send_command(0, walk_packet(0, 10, 15, 1));
+    send_command(1, walk_packet(0, 700, 15, 1));
+    wait_all_idle();
+
+    $display("two and four cores writing one register at one edge");
+    send_command(0, config_packet(2, strides(2)));
+    send_command(2, config_packet(2, strides(6, 17)));
+    wait_all_idle();
+    send_command(2, walk_packet(0, 50, 15, 1));
+    wait_all_idle();
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, config_packet(1, strides(c + 2, 31 * c)));
+    end
+    wait_all_idle();
+    send_command(1, walk_packet(0, 80, 15, 2));
+    wait_all_idle();
+    send_command(0, config_packet(4, 48'hff));
+    send_command(1, config_packet(4, 48'h0));
+    send_command(3, config_packet(6, 48'hff));
+    send_command(2, config_packet(6, 48'h0));
+    wait_all_idle();
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, config_packet(c, strides(1 + c, -3)));
+      send_command(c, walk_packet(0, 32 * c, 30, 1));
+    end
+    wait_all_idle();
+
+    $display("configuration and walks of one core back to back");
+    send_command(3, config_packet(3, strides(2)));
+    send_command(3, walk_packet(0, 400, 9));
+    send_command(3, config_packet(3, strides(3)));
+    send_command(3, walk_packet(0, 420, 9));
+    send_command(3, walk_packet(0, 440, 9));
+    send_command(3, config_packet(3, strides(-1)));
+    send_command(3, config_packet(7, 48'h0));
+    send_command(3, walk_packet(0, 460, 9));
+    send_command(0, walk_packet(0, 463, 30));
+    send_command(1, walk_packet(0, 470, 30));
+    wait_all_idle();
+    send_command(0, config_packet(0, strides(1, 1, 1, 1)));
+    send_command(0, walk_packet(0, 500, 1, 1, 1, 1));
+    send_command(0, config_packet(0, strides(2047, -2048, 1024, 100)));
+    send_command(0, walk_packet(0, 520, 1, 2, 1, 1));
+    wait_all_idle();
+    for (int c = 0; c < 5; c++) begin
+      send_command(c % 4, config_packet(4 + c, 48'hff));
+    end
+    wait_all_idle();
+  endtask
+
+  // ---------------------------------------------------------------
+  // random mix
+
+  task automatic random_core_step(int c);
+    int choice;
+    int e0;
+    int e1;
+    int e2;
+    int base;
+    choice = $urandom_range(19, 0);
+    e0 = $urandom_range(15, 0);
+    e1 = $urandom_range(3, 0);
+    e2 = $urandom_range(1, 0);
+    base = $urandom_range(511, 0);
+    if (choice < 8) begin
+      send_command(c, walk_packet(0, base, e0, e1, e2));
+    end else if (choice < 13) begin
+      int count;
+      count = (e0 + 1) * (e1 + 1) * (e2 + 1);
+      if ($urandom_range(1, 0) == 1) begin
+        send_beats(c, count, 1, 2);
+        send_command(c, walk_packet(1, base, e0, e1, e2), 0, $urandom_range(3, 0));
+      end else begin
+        send_command(c, walk_packet(1, base, e0, e1, e2));
+        send_beats(c, count, 1, 3);
+      end
+    end else if (choice < 15) begin
+      int s0;
+      s0 = $urandom_range(20, 0) - 10;
+      send_command(c, config_packet(c, strides(s0 == 0 ? 8 : s0, $urandom_range(40, 0) - 20,
+                                               $urandom_range(300, 0), $urandom_range(7, 0))));
+    end else if (choice < 17) begin
+      int limit;
+      limit = $urandom_range(4, 0);
+      send_command(c, config_packet(4 + $urandom_range(4, 0), 48'(limit == 4 ? 255 : limit)));
+    end else if (choice < 18) begin
+      send_command(c, config_packet(9, 48'($urandom)));
+    end else begin
+      logic [63:0] packet;
+      packet = {$urandom, $urandom};
+      packet[63:60] = choice == 18 ? 4'h0 : 4'(3 + $urandom_range(12, 0));
+      send_command(c, packet);
+    end
+  endtask
+
+  task automatic random_axi_step();
+    int len;
+    int size;
+    int burst;
+    logic [39:0] address;
+    len = $urandom_range(7, 0);
+    size = $urandom_range(4, 2);
+    burst = $urandom_range(2, 0);
+    if (burst == WRAP) begin
+      len = (2 << $urandom_range(3, 0)) - 1;
+    end
+    address = high_bits(15'($urandom_range(511 * 16, 0)));
+    if (burst == WRAP) begin
+      address = (address >> size) << size;
+    end
+    if ($urandom_range(15, 0) == 0) begin
+      burst = 3;
+    end
+    if ($urandom_range(1, 0) == 1) begin
+      axi_write($urandom, address, len, size, burst, $urandom_range(7, 0) == 0,
+                $urandom_range(3, 0), $urandom_range(2, 0), $urandom_range(1, 0));
+    end else begin
+      axi_read($urandom, address, len, size, burst, $urandom_range(7, 0) == 0, $urandom_range(3, 0));
+    end
+  endtask
+
+  task automatic test_random();
+    $display("filling words 0 to 511");
+    fill_words(0, 512);
+    set_all_strides(strides(1));
+    wait_all_idle();
+    for (int round = 0; round < 8; round++) begin
+      bready_mode = $urandom_range(3, 0);
+      rready_mode = $urandom_range(3, 0);
+      $display("random round %0d", round);
+      for (int step = 0; step < 200; step++) begin
+        for (int c = 0; c < 4; c++) begin
+          if (cmd_queue[c].size() < 2 && $urandom_range(3, 0) == 0) begin
+            random_core_step(c);
+          end
+        end
+        if (aw_queue.size() + ar_queue.size() < 3 && $urandom_range(5, 0) == 0) begin
+          random_axi_step();
+        end
+        @(posedge clk_l2);
+      end
+      wait_all_idle();
+    end
+    for (int c = 0; c < 5; c++) begin
+      send_command(c % 4, config_packet(4 + c, 48'hff));
+    end
+    set_all_strides(strides(1));
+    wait_all_idle();
+    for (int c = 0; c < 4; c++) begin
+      send_command(c, walk_packet(0, 128 * c, 127));
+    end
+    wait_all_idle();
+  endtask
+
+  // ---------------------------------------------------------------
+  // run
+
+  initial begin
+    model = new();
+    edge_count = 0;
+    label_now = 0;
+    reset_request = 0;
+    reset_first = -1;
+    reset_release = -1;
+    in_reset = 0;
+    checks_on = 0;
+    keep_held_commands = 0;
+    error_count = 0;
+    note_count = 0;
+    measuring = 0;
+    measure_returns = 0;
+    measure_edges = 0;
+    returns_total = 0;
+    bready_mode = 0;
+    rready_mode = 0;
+    rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    aw_has = 0;
+    w_has = 0;
+    ar_has = 0;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    axi_awid = '0;
+    axi_awaddr = '0;
+    axi_awlen = '0;
+    axi_awsize = '0;
+    axi_awburst = '0;
+    axi_awlock = 0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_wlast = 0;
+    axi_arid = '0;
+    axi_araddr = '0;
+    axi_arlen = '0;
+    axi_arsize = '0;
+    axi_arburst = '0;
+    axi_arlock = 0;
+    axi_bready = 0;
+    axi_rready = 0;
+    last_bvalid = 0;
+    last_bhandshake = 0;
+    last_rvalid = 0;
+    last_rhandshake = 0;
+    expect_zero_b = 0;
+    expect_zero_r = 0;
+    for (int c = 0; c < 4; c++) begin
+      cmd_valid[c] = 0;
+      cmd_data[c] = '0;
+      cmd_has[c] = 0;
+      wr_valid[c] = 0;
+      wr_data[c] = '0;
+      wr_mask[c] = '0;
+      wr_has[c] = 0;
+      expect_zero_rd[c] = 0;
+      stream_arm[c] = 0;
+      stream_check[c] = 0;
+      returns_per_core[c] = 0;
+      sampled_busy[c] = 1'bx;
+      cmd_accept_edge[c] = -1;
+      for (int t = 0; t < 256; t++) begin
+        expect_set[c][t] = 0;
+      end
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("trace_until=%d", trace_until)) begin
+      trace_until = 0;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    // power-up reset
+    apply_reset(6);
+    wait_reset_done();
+    wait_edges(2);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reset": test_reset();
+      "window": test_window();
+      "collision": test_collision();
+      "axi": test_axi();
+      "config": test_config();
+      "random": test_random();
+      default: begin
+        error($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    wait_all_idle();
+    wait_edges(4);
+    drain_model_errors();
+    $display("%0d reads checked, %0d writes recorded, %0d words returned to cores, %0d notes",
+             model.reads_checked, model.writes_recorded, returns_total, note_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
