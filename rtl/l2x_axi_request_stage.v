@@ -9,7 +9,6 @@ module l2x_axi_request_stage #(
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     output wire             room,
-    output wire             holding,
 
     output wire             out_valid,
     input  wire             out_ready,
@@ -43,7 +42,6 @@ module l2x_axi_request_stage #(
     end
 
     assign room = !(head_valid && spare_valid);
-    assign holding = head_valid;
     assign out_valid = head_valid;
     assign out_data = head;
 

@@ -89,7 +89,7 @@ module l2x_axi_response (
 
     assign writes_granted = outstanding == 3'd0;
     assign room = !pending_valid;
-    assign holding = pending_valid || bvalid_q || (outstanding != 3'd0) || write_grant_q;
+    assign holding = pending_valid || bvalid_q || (outstanding != 3'd0);
 
     assign axi_bid = bid_q;
     assign axi_bresp = bresp_q;

@@ -100,7 +100,6 @@ module l2x_axi_slave (
     wire [10:0]  read_burst_address;
 
     wire         stage_room;
-    wire         stage_holding;
     wire         slot_free;
     wire [2:0]   allocate_slot;
     wire         read_holding;
@@ -123,7 +122,9 @@ module l2x_axi_slave (
     wire write_advance = write_want && (write_burst_error || write_issue);
     wire read_advance = read_want && (read_burst_error || (stage_room && pick_read));
 
-    // Send B once every beat of the burst is granted, and only then start the next burst
+    // Start a write burst only after every beat of the one before is granted and its B is queued.
+    // The grant status does not say which entry was granted, so the count is exact only while the
+    // ungranted write beats all belong to one burst.
     wire response_push = write_waiting && writes_granted && response_room;
     wire write_start = aw_valid && ((!write_burst_active && !write_waiting) || response_push);
     wire read_start = ar_valid && (!read_burst_active || (read_advance && read_burst_last));
@@ -145,7 +146,10 @@ module l2x_axi_slave (
     end
 
     // Gate the clock while idle
-    wire busy = aw_valid || w_valid || ar_valid || write_burst_active || write_waiting || read_burst_active || stage_holding || read_holding || response_holding;
+    // Write addresses and write bursts that wait for W beats are left out, because nothing moves
+    // until axi_wvalid opens the gate. Every request in the stage holds a reorder slot or an
+    // ungranted write, so the stage is left out too.
+    wire busy = w_valid || ar_valid || write_waiting || read_burst_active || read_holding || response_holding;
     wire clock_enable = !gate_enable || !logic_rst_n || axi_awvalid || axi_wvalid || axi_arvalid || busy;
 
     l2x_clock_gate u_gate (
@@ -247,7 +251,6 @@ module l2x_axi_slave (
         .push        (stage_push),
         .push_data   ({push_address, pick_write, 5'd0, allocate_slot, w_data}),
         .room        (stage_room),
-        .holding     (stage_holding),
         .out_valid   (req_valid),
         .out_ready   (req_ready),
         .out_data    ({req_addr, req_write, req_tag, req_wdata, req_mask})

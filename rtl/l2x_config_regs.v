@@ -15,71 +15,74 @@ module l2x_config_regs (
     output wire [14:0]  gate_enable
 );
 
-    localparam [7:0] INDEX_AGE_LIMIT = 8'h04;
-    localparam [7:0] INDEX_GATE_ENABLE = 8'h09;
+    localparam REGISTERS = 10;
+    localparam AGE_LIMIT = 4;
+    localparam GATE_ENABLE = 9;
 
-    genvar r;
+    // Pick each register's writer, the highest-numbered core first. The
+    // selects are exclusive, so the chosen values merge in an AND-OR.
+    reg [REGISTERS-1:0] write;
+    reg [47:0]          chosen [0:REGISTERS-1];
+    integer c;
+    integer r;
+
+    always @(*) begin
+        for (r = 0; r < REGISTERS; r = r + 1) begin
+            write[r] = 1'b0;
+            chosen[r] = 48'd0;
+            for (c = 3; c >= 0; c = c - 1) begin
+                if (cfg_valid[c] && cfg_index[8*c +: 8] == r[7:0] && !write[r]) begin
+                    write[r] = 1'b1;
+                    chosen[r] = chosen[r] | cfg_value[48*c +: 48];
+                end
+            end
+        end
+    end
+
+    genvar g;
 
     // Walker strides
     generate
-        for (r = 0; r < 4; r = r + 1) begin : stride
-            localparam [7:0] INDEX = r;
+        for (g = 0; g < 4; g = g + 1) begin : stride
             reg [47:0] value;
-            integer c;
 
-            // Let the highest-numbered writer win
             always @(posedge clk) begin
                 if (!logic_rst_n) begin
                     value <= 48'h000000000001;
-                end else begin
-                    for (c = 0; c < 4; c = c + 1) begin
-                        if (cfg_valid[c] && cfg_index[8*c +: 8] == INDEX) begin
-                            value <= cfg_value[48*c +: 48];
-                        end
-                    end
+                end else if (write[g]) begin
+                    value <= chosen[g];
                 end
             end
 
-            assign walk_stride[48*r +: 48] = value;
+            assign walk_stride[48*g +: 48] = value;
         end
     endgenerate
 
     // Age limits of ports 0 to 4
     generate
-        for (r = 0; r < 5; r = r + 1) begin : age
-            localparam [7:0] INDEX = INDEX_AGE_LIMIT + r;
+        for (g = 0; g < 5; g = g + 1) begin : age
             reg [7:0] value;
-            integer c;
 
             always @(posedge clk) begin
                 if (!logic_rst_n) begin
                     value <= 8'hFF;
-                end else begin
-                    for (c = 0; c < 4; c = c + 1) begin
-                        if (cfg_valid[c] && cfg_index[8*c +: 8] == INDEX) begin
-                            value <= cfg_value[48*c +: 8];
-                        end
-                    end
+                end else if (write[AGE_LIMIT + g]) begin
+                    value <= chosen[AGE_LIMIT + g][7:0];
                 end
             end
 
-            assign age_limit[8*r +: 8] = value;
+            assign age_limit[8*g +: 8] = value;
         end
     endgenerate
 
     // Clock-gate enables
     reg [14:0] gate_value;
-    integer c;
 
     always @(posedge clk) begin
         if (!logic_rst_n) begin
             gate_value <= 15'h7FFF;
-        end else begin
-            for (c = 0; c < 4; c = c + 1) begin
-                if (cfg_valid[c] && cfg_index[8*c +: 8] == INDEX_GATE_ENABLE) begin
-                    gate_value <= cfg_value[48*c +: 15];
-                end
-            end
+        end else if (write[GATE_ENABLE]) begin
+            gate_value <= chosen[GATE_ENABLE][14:0];
         end
     end
 

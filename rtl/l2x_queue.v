@@ -28,10 +28,12 @@ module l2x_queue (
     reg  [5:0]  write_pointer;
     reg  [5:0]  read_pointer;
     reg         read_held;
-    reg         valid0;
-    reg         valid1;
-    reg  [19:0] entry0;
-    reg  [19:0] entry1;
+    reg         head_occupied;
+    reg         head_full;
+    reg         oldest_slot;
+    reg         fill_slot;
+    reg  [19:0] slot0;
+    reg  [19:0] slot1;
     wire [19:0] read_data;
 
     // Occupancy, all from registers
@@ -40,14 +42,14 @@ module l2x_queue (
 
     // Send the walker's request straight to the head while nothing older
     // is in the macro or on its read data, and the head has room
-    wire bypass = push_valid && macro_empty && !read_held && !valid1;
+    wire bypass = push_valid && macro_empty && !read_held && !head_full;
     wire macro_write = push_valid && !full && !bypass;
 
     // Read ahead only when the read data already held is sure to move into
     // the head at this edge, whatever the pop does. The macro keeps its
     // read data while ren_in is low, so a held entry waits there.
-    wire load_held = read_held && !valid1;
-    wire macro_read = !macro_empty && (!read_held || !valid1);
+    wire load_held = read_held && !head_full;
+    wire macro_read = !macro_empty && (!read_held || !head_full);
 
     wire        incoming_valid = load_held || bypass;
     wire [19:0] incoming = read_held ? read_data : push_entry;
@@ -81,38 +83,48 @@ module l2x_queue (
             if (macro_read) begin
                 read_pointer <= read_pointer + 6'd1;
             end
-            read_held <= macro_read || (read_held && valid1);
+            read_held <= macro_read || (read_held && head_full);
         end
     end
 
-    // Shift the head on a pop and fill it in order
+    // Count the head's entries; a pop only moves the read pointer, so
+    // req_ready drives few loads
     always @(posedge clk) begin
         if (!logic_rst_n) begin
-            valid0 <= 1'b0;
-            valid1 <= 1'b0;
-        end else if (pop) begin
-            valid0 <= valid1 || incoming_valid;
-            valid1 <= 1'b0;
+            head_occupied <= 1'b0;
+            head_full <= 1'b0;
+            oldest_slot <= 1'b0;
+            fill_slot <= 1'b0;
         end else begin
-            valid0 <= valid0 || incoming_valid;
-            valid1 <= valid1 || (valid0 && incoming_valid);
+            if (pop) begin
+                head_occupied <= head_full || incoming_valid;
+                head_full <= 1'b0;
+            end else begin
+                head_occupied <= head_occupied || incoming_valid;
+                head_full <= head_full || (head_occupied && incoming_valid);
+            end
+            oldest_slot <= oldest_slot ^ pop;
+            fill_slot <= fill_slot ^ incoming_valid;
         end
     end
 
+    // Fill the head in order
     always @(posedge clk) begin
-        if (pop ? valid1 || incoming_valid : !valid0 && incoming_valid) begin
-            entry0 <= valid1 ? entry1 : incoming;
+        if (incoming_valid && !fill_slot) begin
+            slot0 <= incoming;
         end
-        if (!pop && valid0 && !valid1 && incoming_valid) begin
-            entry1 <= incoming;
+        if (incoming_valid && fill_slot) begin
+            slot1 <= incoming;
         end
     end
 
-    assign head_valid = valid0;
-    assign head_write = entry0[19];
-    assign head_tag = entry0[18:11];
-    assign head_addr = entry0[10:0];
+    wire [19:0] oldest = oldest_slot ? slot1 : slot0;
 
-    assign pending = !macro_empty || read_held || valid0;
+    assign head_valid = head_occupied;
+    assign head_write = oldest[19];
+    assign head_tag = oldest[18:11];
+    assign head_addr = oldest[10:0];
+
+    assign pending = !macro_empty || read_held || head_occupied;
 
 endmodule

@@ -22,8 +22,8 @@ module l2x_walker (
     output reg  [7:0]  request_tag
 );
 
-    // Partial sums base + i3*s3, + i2*s2, + i1*s1 for dimensions 3 to 1;
-    // dimension 0's sum is the request address itself
+    // Partial sums of dimensions 1 to 3, each the base plus the terms of its
+    // own and the outer dimensions; the request address is dimension 0's
     reg [32:0] partial;
     reg [43:0] stride;
     reg [31:0] extent;

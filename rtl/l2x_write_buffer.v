@@ -19,35 +19,41 @@ module l2x_write_buffer (
     output wire [15:0]  beat_mask
 );
 
-    reg         valid0;
-    reg         valid1;
-    reg [143:0] entry0;
-    reg [143:0] entry1;
+    reg         occupied;
+    reg         full;
+    reg         oldest_slot;
+    reg         fill_slot;
+    reg [143:0] slot0;
+    reg [143:0] slot1;
 
-    // A beat is taken only while entry 1 is free
-    wire         push = wr_valid && wr_ready;
-    wire [143:0] incoming = {wr_mask, wr_data};
+    // A beat is taken only while a slot is free
+    wire push = wr_valid && wr_ready;
 
-    wire valid0_next = pop ? valid1 || push : valid0 || push;
-    wire valid1_next = pop ? 1'b0 : valid1 || (valid0 && push);
+    wire occupied_next = pop ? full || push : occupied || push;
+    wire full_next = pop ? 1'b0 : full || (occupied && push);
 
+    // Count and point; a pop only moves the read pointer
     always @(posedge gated_clk) begin
         if (!logic_rst_n) begin
-            valid0 <= 1'b0;
-            valid1 <= 1'b0;
+            occupied <= 1'b0;
+            full <= 1'b0;
+            oldest_slot <= 1'b0;
+            fill_slot <= 1'b0;
         end else begin
-            valid0 <= valid0_next;
-            valid1 <= valid1_next;
+            occupied <= occupied_next;
+            full <= full_next;
+            oldest_slot <= oldest_slot ^ pop;
+            fill_slot <= fill_slot ^ push;
         end
     end
 
-    // Keep the oldest beat in entry 0
+    // Store the beat
     always @(posedge gated_clk) begin
-        if (pop ? valid1 || push : !valid0 && push) begin
-            entry0 <= valid1 ? entry1 : incoming;
+        if (push && !fill_slot) begin
+            slot0 <= {wr_mask, wr_data};
         end
-        if (!pop && valid0 && push) begin
-            entry1 <= incoming;
+        if (push && fill_slot) begin
+            slot1 <= {wr_mask, wr_data};
         end
     end
 
@@ -56,12 +62,14 @@ module l2x_write_buffer (
         if (!rst_n) begin
             wr_ready <= 1'b0;
         end else begin
-            wr_ready <= logic_rst_n && !valid1_next;
+            wr_ready <= logic_rst_n && !full_next;
         end
     end
 
-    assign beat_valid = valid0;
-    assign beat_data = entry0[127:0];
-    assign beat_mask = entry0[143:128];
+    wire [143:0] oldest = oldest_slot ? slot1 : slot0;
+
+    assign beat_valid = occupied;
+    assign beat_data = oldest[127:0];
+    assign beat_mask = oldest[143:128];
 
 endmodule
