@@ -137,7 +137,10 @@ bank cycle. Beats may arrive before or after the WALK packet. Beats that a walk
 does not use wait for the next write walk.
 
 A WALK packet that arrives while the walker is busy waits in the command
-register until the walker is idle. Packets behind it wait too.
+register until the walker hands on its last request, and starts at that edge,
+so consecutive walks follow without a gap. ``coreN_cmd_ready`` is 0 while a
+WALK packet waits, so packets behind it wait at the port. A CONFIG, NOP or
+reserved packet never waits, and the port accepts one such packet per cycle.
 
 CONFIG packet
 ~~~~~~~~~~~~~
@@ -156,11 +159,11 @@ Tags
 
 Each walker numbers its read requests with an 8-bit tag that starts at 0 after
 reset and counts up by one for every read request, modulo 256, across walks.
-Write requests take no tag. Reads of one core may return out of order when
+Write requests take no tag, and their data never returns. Reads of one core may return out of order when
 they meet bank conflicts, and ``coreN_rd_tag`` tells you which read a word
 answers. A core may have at most 256 reads outstanding. The window, queue and
-pipeline hold fewer than 80, so a tag cannot be reused while its read is
-outstanding.
+pipeline hold at most 68 + WINDOW_DEPTH + 4 requests of one core, so a tag
+cannot be reused while its read is outstanding.
 
 Busy
 ~~~~
@@ -169,7 +172,8 @@ Busy
 register, while the walker of core N is walking, and while any request of core
 N is in its queue, its window or the bank pipeline, up to and including the
 cycle in which a read's data is on ``coreN_rd_*`` and the edge at which a
-write's data is written into the bank. It comes from a register, so it follows
+write's data is written into the bank. Write beats that wait for a write
+walk do not hold it at 1. It comes from a register, so it follows
 these conditions one cycle late. Once you have seen ``coreN_busy`` at 0 after a
 write walk, every write of that walk is visible to every later request from any
 port.
@@ -179,8 +183,7 @@ Configuration registers
 
 The configuration registers are shared by all cores. Any core can write any of
 them with a CONFIG packet. They cannot be read back. A CONFIG packet accepted
-at edge n writes its register at edge n+1, or later if a WALK packet of the same
-core waits ahead of it.
+at edge n writes its register at edge n+1.
 
 =============  ======  =====  ===============  ==============================================
 Register       Index   Bits   Reset value      Function
@@ -225,7 +228,9 @@ Without conflicts it is 5, against the specification's limit of 6.
 
 A WALK packet accepted at edge n, with the walker idle and its queue and window
 empty, writes its first request into the window at edge n+3, and its k-th
-request (counted from 0) at edge n+3+k while nothing stalls the walk. Without
+request (counted from 0) at edge n+3+k while nothing stalls the walk. A
+write walk keeps this timing only if each write's beat has been accepted by
+edge n+2+k. Without
 conflicts the data of the k-th read is on ``coreN_rd_data`` in the cycle that
 follows edge n+7+k and is captured by the core at edge n+8+k.
 
@@ -300,7 +305,16 @@ burst. Read and write bursts share that window.
   not 2, 4, 8 or 16 beats is answered SLVERR and does not touch the banks. A
   bad read returns all its beats with RRESP SLVERR and zero data. A bad write
   accepts and discards all its W beats and returns one B with SLVERR.
-* Write data may arrive before its write address.
+* Write data may arrive before its write address. The slave buffers up to
+  two write addresses, two read addresses and two write beats.
+* The number of beats of a burst comes from AxLEN. WLAST is not checked.
+* When read and write beats both wait for the window, they take turns beat by
+  beat. A write burst's first beat waits until every beat of the previous
+  write burst has been granted, so short write bursts leave a gap of about
+  five cycles between them.
+* A WRAP burst whose start address is not aligned to its size (which AXI4
+  forbids) uses the given address for its first beat and aligned addresses
+  within the wrap boundary for the rest.
 * B responses are returned in the order of the write addresses, and each B is
   sent after every beat of its burst has been granted. R beats are returned in
   the order of the read addresses, with RLAST on the last beat of each burst,

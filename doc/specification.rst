@@ -70,6 +70,42 @@ LEF has separate read and write ports, so the project keeps its own model
 with the LEF's pins. It returns X when one entry is read and written on one
 edge.
 
+Core front end
+--------------
+
+The command decoder holds one packet. A CONFIG packet goes to the
+configuration registers at the next edge, and a WALK packet waits there until
+the walker hands on its last request, so consecutive walks follow without a
+gap. The walker captures its strides at the edge at which it starts.
+
+The walker generates the next address from registers with adders, one per
+dimension, and never multiplies. Its request passes the queue while the queue
+holds fewer than two entries. Otherwise it is written into the macro, and the
+head's two registers are refilled from the macro's read port. A core can hold
+68 requests in front of its window: 64 in the macro, one on the macro's
+output, two in the head and one in the walker's output register.
+
+The queue relies on the macro keeping its read data while ``ren_in`` is low.
+The project's model of ``fakeregfile_64x64`` does so. A macro without that
+hold would need a third head register (20 flops per core).
+
+The head and the write-data buffer use read and write pointers, so the
+window's ready, which arrives late in the cycle, drives only a few pointer
+flops. A write request leaves the head only together with its data beat.
+
+AXI4 slave
+----------
+
+The AXI4 slave queues two write addresses, two read addresses and two write
+beats behind registered readies. Two burst engines turn bursts into word
+requests, and a two-entry output stage feeds the window of port 4, taking
+read and write beats in turn. Every read takes one of eight reorder-buffer
+slots, whose number is its tag, and the R channel drains the slots in order.
+A read is issued only with a free slot, because the return path has no
+back-pressure. The B response of a burst is queued once the grants of all its
+beats have been counted, and a write burst starts only after the previous
+one's grants are complete.
+
 Arbitration
 -----------
 
