@@ -52,7 +52,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=reset",
+      "+test=window",
+      "+test=collision",
+      "+test=axi",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -120,7 +120,6 @@ package l2x_ref_pkg;
     longint seq_counter [CORES];
     longint lo_previous [CORES];
     int walk_counter;
-    longint busy_low_edge [CORES];
 
     // AXI4 state
     axi_burst write_bursts [$];
@@ -185,7 +184,6 @@ package l2x_ref_pkg;
         seq_counter[c] = 0;
         lo_previous[c] = 0;
         strict_since[c] = NEVER;
-        busy_low_edge[c] = now;
       end
       for (int p = 0; p < PORTS; p++) begin
         age_limit[p] = 8'hff;
@@ -351,7 +349,7 @@ package l2x_ref_pkg;
         while (changed) begin
           changed = 0;
 
-          // drop writes that a settled later full cover hides
+          // drop writes hidden by a settled later write of the same bytes
           for (int i = 0; i < history[w].size() && !changed; i++) begin
             for (int j = 0; j < history[w].size(); j++) begin
               if (j != i && history[w][j].hi < t_min
@@ -573,7 +571,7 @@ package l2x_ref_pkg;
       materialize(core);
     endfunction
 
-    // A word on coreN_rd_*; returns the latency from window entry for exact walks
+    // Check a word returned on coreN_rd_*
     function void read_returned(int core, int tag, logic [127:0] data, longint edge_number);
       int found;
       core_request request;
@@ -647,8 +645,8 @@ package l2x_ref_pkg;
       end
     endfunction
 
-    // Busy as sampled at edge e follows the conditions of the cycle before it.
-    // Returns 1 for must be high, 0 for must be low, 2 for either.
+    // Busy sampled at an edge follows the conditions of the cycle before it.
+    // The result is 1 for high, 0 for low and 2 where either is allowed.
     function int busy_expected(int core, longint edge_number);
       bit must_high;
       bit unknown;
@@ -680,10 +678,9 @@ package l2x_ref_pkg;
       return 0;
     endfunction
 
-    // Busy seen low: every write walk accepted two or more edges earlier is done
+    // Close the write walks that busy seen low proves finished
     function void busy_low(int core, longint edge_number);
       walk_record keep [$];
-      busy_low_edge[core] = edge_number;
       foreach (walks[core][i]) begin
         walk_record walk;
         walk = walks[core][i];

@@ -246,6 +246,7 @@ module l2x_slice_tb;
   bit measuring;
   longint measure_returns;
   longint measure_edges;
+  longint measure_dma_beats;
   longint trace_until;
   int error_count;
   int note_count;
@@ -474,6 +475,9 @@ module l2x_slice_tb;
         error("R payload changed while axi_rvalid waited for axi_rready");
       end
       model.r_seen(axi_rid, axi_rdata, axi_rresp, axi_rlast, label, first_seen, handshake);
+      if (measuring && handshake) begin
+        measure_dma_beats++;
+      end
       last_rhandshake = handshake;
     end else begin
       if (axi_rvalid !== 1'b0) begin
@@ -510,6 +514,7 @@ module l2x_slice_tb;
       1: return $urandom_range(1, 0) == 1;
       2: return label % 4 == 0;
       3: return $urandom_range(3, 0) == 0;
+      4: return 0;
       default: return 1;
     endcase
   endfunction
@@ -672,12 +677,25 @@ module l2x_slice_tb;
       aw_has = 0;
     end
     if (axi_wvalid && axi_wready === 1'b1) begin
+      if (measuring) begin
+        measure_dma_beats++;
+      end
       model.w_accepted(axi_wdata, axi_wstrb, axi_wlast, label);
       w_has = 0;
     end
     if (axi_arvalid && axi_arready === 1'b1) begin
       model.ar_accepted(axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, label);
       ar_has = 0;
+    end
+
+    // count the transfers held through reset
+    if (reset_release >= 0 && label == reset_release + 2) begin
+      int held;
+      held = (axi_awvalid ? 1 : 0) + (axi_wvalid ? 1 : 0) + (axi_arvalid ? 1 : 0);
+      for (int c = 0; c < 4; c++) begin
+        held += (cmd_valid[c] ? 1 : 0) + (wr_valid[c] ? 1 : 0);
+      end
+      $display("%0d transfers held through reset completed at edge %0d", held, label);
     end
   endtask
 
@@ -697,9 +715,19 @@ module l2x_slice_tb;
                axi_bvalid, axi_bready, axi_rvalid, axi_rready);
     end
     drive_inputs(label);
-    if (checks_on || (reset_first >= 0 && label >= reset_first + 1)) begin
-      checks_on = 1;
+
+    // judge outputs once the power-up reset has acted
+    if (reset_first >= 0 && label >= reset_first + 1) begin
       check_reset_outputs(label);
+    end
+    if (!checks_on && reset_first >= 0 && label >= reset_first + 2) begin
+      checks_on = 1;
+      for (int c = 0; c < 4; c++) begin
+        last_rd_data[c] = rd_data[c];
+        last_rd_tag[c] = rd_tag[c];
+      end
+    end
+    if (checks_on) begin
       process_transfers(label);
     end
 
@@ -910,6 +938,13 @@ module l2x_slice_tb;
   endtask
 
   task automatic apply_reset(int cycles);
+    int reads;
+    reads = 0;
+    for (int c = 0; c < 4; c++) begin
+      reads += model.outstanding_reads(c);
+    end
+    $display("reset for %0d cycles at edge %0d with %0d core reads, %0d AXI4 read and %0d write bursts open",
+             cycles, label_now + 1, reads, model.read_bursts.size(), model.response_queue.size());
     reset_flushed = 0;
     reset_request = cycles;
     while (!reset_flushed) begin
@@ -972,6 +1007,8 @@ module l2x_slice_tb;
   bit dma_stop;
   bit dma_running;
 
+  // Alternate write and read bursts so that one data beat moves in four cycles.
+  // Each read address goes out early and its data waits for the read phase.
   task automatic dma_stream();
     int round;
     round = 0;
@@ -982,18 +1019,23 @@ module l2x_slice_tb;
       write_word = 1792 + (round * 16) % 256;
       read_word = (round * 144 + 40) % 2048;
 
-      // write burst at one beat in four cycles
+      // issue the read address, then the write burst
+      axi_read(round[5:0] + 6'd1, 40'(read_word * 16), 15, 4, 1);
+      rready_mode = 4;
       axi_write(round[5:0], 40'(write_word * 16), 15, 4, 1, 0, 0, 3);
-      while (!axi_quiet()) begin
+      while (w_queue.size() > 0 || w_has) begin
         @(posedge clk_l2);
       end
 
-      // read burst, accepted at one beat in four cycles
-      axi_read(round[5:0] + 6'd1, 40'(read_word * 16), 15, 4, 1);
-      while (!axi_quiet()) begin
+      // take the read data
+      rready_mode = 2;
+      while (model.read_bursts.size() > 0 || ar_queue.size() > 0 || ar_has) begin
         @(posedge clk_l2);
       end
       round++;
+    end
+    while (!axi_quiet()) begin
+      @(posedge clk_l2);
     end
     dma_running = 0;
   endtask
@@ -1035,7 +1077,8 @@ module l2x_slice_tb;
       end
     end
     figure = real'(measure_returns) / real'(measure_edges);
-    $display("%0d core reads returned in %0d cycles", measure_returns, measure_edges);
+    $display("%0d core reads returned and %0d DMA beats moved in %0d cycles",
+             measure_returns, measure_dma_beats, measure_edges);
     $display("FIGURE core_accepts_per_cycle %0.3f", figure);
 
     // drain, then leave every port idle
@@ -1203,7 +1246,13 @@ module l2x_slice_tb;
   task automatic full_queue_stream(int c, int write_word, int read_base, int reads);
     wait_all_idle();
     send_command(c, walk_packet(1, write_word, 0));
-    send_command(c, walk_packet(0, read_base, reads - 1));
+    if (reads > 256) begin
+      send_command(c, config_packet(c, strides(1, reads / 2)));
+      send_command(c, walk_packet(0, read_base, reads / 2 - 1, 1));
+      send_command(c, config_packet(c, strides(1)));
+    end else begin
+      send_command(c, walk_packet(0, read_base, reads - 1));
+    end
     wait_edges(reads + 10 > 90 ? 90 : reads + 10);
     stream_arm[c] = 1;
     send_beat(c, random_data(), random_mask());
@@ -1297,7 +1346,7 @@ module l2x_slice_tb;
   localparam int OP_READ = 0;
   localparam int OP_WRITE = 1;
 
-  // Two single-word walks; the one that enters its window first takes effect first
+  // Run two single-word walks and check that the one entering its window first acts first
   task automatic word_pair(int a, int op_a, logic [15:0] mask_a, int b, int op_b, logic [15:0] mask_b,
                            int offset, int word, int observer);
     logic [127:0] old_data;
@@ -1385,8 +1434,10 @@ module l2x_slice_tb;
       int observer;
       a = pairs[p][0];
       b = pairs[p][1];
-      observer = 6 - a - b - (a == 0 && b == 3 ? 0 : 0);
-      observer = (a != 1 && b != 1) ? 1 : ((a != 2 && b != 2) ? 2 : 0);
+      observer = 0;
+      while (observer == a || observer == b) begin
+        observer++;
+      end
       for (int offset = -1; offset <= 1; offset++) begin
         word_pair(a, OP_READ, 16'hffff, b, OP_WRITE, 16'hffff, offset, 16 * p + 3 + offset, observer);
         word_pair(a, OP_WRITE, 16'hffff, b, OP_READ, 16'hffff, offset, 16 * p + 67 + offset, observer);
@@ -1798,6 +1849,7 @@ module l2x_slice_tb;
     measuring = 0;
     measure_returns = 0;
     measure_edges = 0;
+    measure_dma_beats = 0;
     returns_total = 0;
     bready_mode = 0;
     rready_mode = 0;
