@@ -206,9 +206,13 @@ WALK_STRIDEN holds four signed 12-bit strides in words: s0 in bits 11:0, s1 in
 23:12, s2 in 35:24 and s3 in 47:36.
 
 AGE_LIMITP sets how many cycles the oldest request of port P may wait before
-the port's younger requests stop competing for banks. The value 0 keeps the
-port strictly in order. The value 0xFF disables the limit, which is the reset
-state. A new value takes effect in the cycle after it is written.
+the port's younger requests stop competing for banks. The port counts the
+edges that its current oldest request has stayed in the window without a
+grant. In the cycle in which a request has just become the oldest the count is
+0, and the younger requests may compete in every cycle in which the count is
+below AGE_LIMITP. The value 0 therefore keeps the port strictly in order. The
+value 0xFF disables the limit, which is the reset state. A new value is used
+from the cycle after it is written.
 
 GATE_ENABLE allows the coarse clock gate of a unit to close while that unit is
 idle. Bits 3:0 are the walkers of cores 0 to 3, bits 8:4 the request windows of
