@@ -9,10 +9,20 @@ BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.
 PLUSARGS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 MODELS := sim/fakeram_256x128.v sim/fakeregfile_64x64.v
 
-.PHONY: ci lock bench mutants coverage depths signoff clean
+.PHONY: ci ci-function ci-flow lock bench mutants coverage depths xcheck xcheck-selftest signoff clean
 
 -include flow/flow.mk
 -include model/model.mk
+
+# The README's test command: function checks, then the flow through global
+# placement with its own checks and the early sign-off of the placed database
+ci: ci-function ci-flow
+
+ci-function: xcheck xcheck-selftest
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4
+
+ci-flow: place-ci
+	signoff run $(CONFIG) --early build/l2x_slice/3_3_gpl.odb -j 4
 
 # Compare the locked limits with the project's copies
 lock:
@@ -49,6 +59,23 @@ build/depths/%/pass: $(RTL) $(BENCH) $(MODELS)
 	    tail -n 1 build/depths/$*/run.log | grep -qx "BENCH PASS" || { echo "depth $*: $$args failed"; tail -n 5 build/depths/$*/run.log; exit 1; }; \
 	done
 	touch $@
+
+# No control output unknown after reset (Icarus, four-state)
+xcheck:
+	scripts/xcheck.sh
+
+# The same check must fail on a copy whose cmd_ready has no reset
+xcheck-selftest:
+	rm -rf build/xcheck_fault
+	mkdir -p build/xcheck_fault/rtl
+	cp rtl/*.v build/xcheck_fault/rtl/
+	sed -i -f tests/cases/xcheck_no_ready_reset.sed build/xcheck_fault/rtl/l2x_cmd_decoder.v
+	! cmp -s rtl/l2x_cmd_decoder.v build/xcheck_fault/rtl/l2x_cmd_decoder.v
+	if XCHECK_RTL=build/xcheck_fault/rtl XCHECK_OUT=build/xcheck_fault/out scripts/xcheck.sh; then \
+	    echo "xcheck-selftest: the check passed a design with an unreset ready"; exit 1; \
+	else \
+	    echo "xcheck-selftest: the check failed on the planted fault, as it must"; \
+	fi
 
 clean:
 	rm -rf build/*
