@@ -8,6 +8,7 @@ package l2x_ref_pkg;
   localparam int CORES = 4;
   localparam int PORTS = 5;
   localparam int AXI_PORT = 4;
+  localparam int WINDOW_DEPTH = 2;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int MATERIALIZE_AHEAD = 160;
 
@@ -34,6 +35,9 @@ package l2x_ref_pkg;
     bit exact;
     longint walk_accept;
     int walk_id;
+    bit planned;
+    longint due;
+    longint not_before;
   endclass
 
   class walk_record;
@@ -94,6 +98,226 @@ package l2x_ref_pkg;
     write_record writes [$];
   endclass
 
+  // One request of a walk in an arbitration plan
+  class planned_request;
+    int port;
+    int index;
+    int bank;
+    bit write;
+    bit partial;
+    longint nominal;
+    longint entered;
+    longint granted;
+  endclass
+
+  // Grant cycles of core walks that start on an idle slice with no AXI4
+  // traffic, worked out cycle by cycle from the arbitration rules. A request
+  // enters its window at its nominal edge while the window has room. Once a
+  // request has to wait for a slot, the interface gives no entry edge, so
+  // grants from that edge on are only known not to come earlier
+  // (certain_before). Write beats must be in the write-data buffer before
+  // their walk starts.
+  class arbitration_plan;
+    planned_request requests [CORES][$];
+    logic [7:0] limit [CORES];
+    int grants;
+    int requests_total;
+    longint certain_before;
+
+    function new();
+      grants = 0;
+      requests_total = 0;
+      for (int p = 0; p < CORES; p++) begin
+        limit[p] = 8'hff;
+      end
+    endfunction
+
+    function void add_walk(int port, longint accept, bit write, int base, int extent [4], int stride [4],
+                           logic [15:0] masks [$]);
+      int position [4];
+      int count;
+      count = 0;
+      for (int d = 0; d < 4; d++) begin
+        position[d] = 0;
+      end
+      forever begin
+        planned_request request;
+        int address;
+        address = base;
+        for (int d = 0; d < 4; d++) begin
+          address = address + position[d] * stride[d];
+        end
+        request = new();
+        request.port = port;
+        request.index = count;
+        request.bank = address & 7;
+        request.write = write;
+        request.partial = write && count < masks.size() && masks[count] != 16'hffff;
+        request.nominal = accept + 3 + count;
+        request.entered = -1;
+        request.granted = -1;
+        requests[port].push_back(request);
+        requests_total++;
+        count++;
+
+        // step the loop nest, innermost first
+        begin
+          int d;
+          d = 0;
+          while (d < 4 && position[d] == extent[d]) begin
+            position[d] = 0;
+            d++;
+          end
+          if (d == 4) begin
+            break;
+          end
+          position[d]++;
+        end
+      end
+    endfunction
+
+    static function bit older(planned_request first, planned_request second);
+      return first.entered < second.entered || (first.entered == second.entered && first.port < second.port);
+    endfunction
+
+    // Returns 0 when the plan does not finish within its cycle budget
+    function bit run();
+      planned_request window [CORES][$];
+      planned_request previous_oldest [CORES];
+      int next [CORES];
+      int count [CORES];
+      bit busy [8];
+      longint t;
+      longint stop;
+      t = NEVER;
+      for (int p = 0; p < CORES; p++) begin
+        next[p] = 0;
+        count[p] = 0;
+        previous_oldest[p] = null;
+        if (requests[p].size() > 0 && requests[p][0].nominal < t) begin
+          t = requests[p][0].nominal;
+        end
+      end
+      for (int b = 0; b < 8; b++) begin
+        busy[b] = 0;
+      end
+      stop = t + 4000;
+
+      while (grants < requests_total && t < stop) begin
+        bit competes [CORES][$];
+        bit busy_next [8];
+        planned_request winner [8];
+        for (int p = 0; p < CORES; p++) begin
+          competes[p].delete();
+        end
+
+        // fill each window by one request
+        for (int p = 0; p < CORES; p++) begin
+          if (window[p].size() < WINDOW_DEPTH && next[p] < requests[p].size()
+              && requests[p][next[p]].nominal <= t) begin
+            requests[p][next[p]].entered = t;
+            window[p].push_back(requests[p][next[p]]);
+            next[p]++;
+          end
+        end
+
+        // age of each port's oldest request
+        for (int p = 0; p < CORES; p++) begin
+          if (window[p].size() == 0) begin
+            previous_oldest[p] = null;
+            count[p] = 0;
+          end else begin
+            if (previous_oldest[p] == window[p][0]) begin
+              count[p]++;
+            end else begin
+              count[p] = 0;
+            end
+            previous_oldest[p] = window[p][0];
+          end
+        end
+
+        // competing requests
+        for (int p = 0; p < CORES; p++) begin
+          bit older_blocked;
+          older_blocked = 1;
+          foreach (window[p][i]) begin
+            if (i == 0) begin
+              competes[p].push_back(1);
+            end else begin
+              competes[p].push_back(older_blocked && (limit[p] == 8'hff || count[p] < int'(limit[p])));
+            end
+            if (!is_blocked(window, busy, p, window[p][i])) begin
+              older_blocked = 0;
+            end
+          end
+        end
+
+        // the oldest competing request of each free bank wins
+        for (int b = 0; b < 8; b++) begin
+          winner[b] = null;
+          busy_next[b] = 0;
+        end
+        for (int p = 0; p < CORES; p++) begin
+          foreach (window[p][i]) begin
+            planned_request request;
+            request = window[p][i];
+            if (competes[p][i] && !busy[request.bank]) begin
+              if (winner[request.bank] == null || older(request, winner[request.bank])) begin
+                winner[request.bank] = request;
+              end
+            end
+          end
+        end
+        for (int b = 0; b < 8; b++) begin
+          if (winner[b] != null) begin
+            winner[b].granted = t;
+            busy_next[b] = winner[b].partial;
+            grants++;
+          end
+        end
+
+        // pop the granted requests
+        for (int p = 0; p < CORES; p++) begin
+          planned_request keep [$];
+          foreach (window[p][i]) begin
+            if (window[p][i].granted < 0) begin
+              keep.push_back(window[p][i]);
+            end
+          end
+          window[p] = keep;
+        end
+        busy = busy_next;
+        t++;
+      end
+
+      // the first entry that waited for a slot ends the exact part
+      certain_before = NEVER;
+      for (int p = 0; p < CORES; p++) begin
+        foreach (requests[p][i]) begin
+          if (requests[p][i].entered > requests[p][i].nominal && requests[p][i].entered < certain_before) begin
+            certain_before = requests[p][i].entered;
+          end
+        end
+      end
+      return grants == requests_total;
+    endfunction
+
+    // An older oldest request of another port at the same bank, or a busy bank
+    static function bit is_blocked(planned_request window [CORES][$], bit busy [8], int port,
+                                   planned_request request);
+      if (busy[request.bank]) begin
+        return 1;
+      end
+      for (int q = 0; q < CORES; q++) begin
+        if (q != port && window[q].size() > 0 && window[q][0].bank == request.bank
+            && older(window[q][0], request)) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+  endclass
+
   class l2x_ref_model;
 
     // memory contents that every later request sees
@@ -137,6 +361,7 @@ package l2x_ref_pkg;
     longint writes_recorded;
     longint bytes_unknown_seen;
     int max_exact_latency;
+    longint reads_timed;
 
     string errors [$];
 
@@ -148,6 +373,7 @@ package l2x_ref_pkg;
       end
       walk_counter = 0;
       max_exact_latency = 0;
+      reads_timed = 0;
       reads_checked = 0;
       writes_recorded = 0;
       bytes_unknown_seen = 0;
@@ -509,6 +735,8 @@ package l2x_ref_pkg;
           request.walk_id = walk.id;
           request.walk_accept = walk.accept;
           request.exact = walk.exact;
+          request.planned = 0;
+          request.not_before = 0;
           request.lo = walk.accept + 3 + request.index;
           if (request.lo <= lo_previous[core]) begin
             request.lo = lo_previous[core] + 1;
@@ -603,6 +831,18 @@ package l2x_ref_pkg;
                        core, tag, edge_number, request.lo + 5));
       end
 
+      if (request.planned) begin
+        reads_timed++;
+      end
+      if (edge_number < request.not_before) begin
+        fail($sformatf("core %0d read %0d (tag %0d) of the walk accepted at edge %0d was captured at edge %0d, but the arbitration rules hold it until edge %0d at least",
+                       core, request.index, tag, request.walk_accept, edge_number, request.not_before));
+      end
+      if (request.planned && edge_number != request.due) begin
+        fail($sformatf("core %0d read %0d (tag %0d) of the walk accepted at edge %0d was captured at edge %0d, but the arbitration rules give edge %0d",
+                       core, request.index, tag, request.walk_accept, edge_number, request.due));
+      end
+
       if (request.exact) begin
         longint due;
         due = request.walk_accept + 8 + request.index;
@@ -641,6 +881,12 @@ package l2x_ref_pkg;
                          core, pending[core][i].index, pending[core][i].tag, pending[core][i].walk_accept,
                          pending[core][i].walk_accept + 8 + pending[core][i].index));
           pending[core][i].exact = 0;
+        end
+        if (pending[core][i].planned && pending[core][i].due <= edge_number) begin
+          fail($sformatf("core %0d read %0d (tag %0d) of the walk accepted at edge %0d was due at edge %0d by the arbitration rules and has not returned",
+                         core, pending[core][i].index, pending[core][i].tag, pending[core][i].walk_accept,
+                         pending[core][i].due));
+          pending[core][i].planned = 0;
         end
       end
     endfunction

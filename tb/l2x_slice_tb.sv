@@ -1338,6 +1338,254 @@ module l2x_slice_tb;
       end
     end
     wait_all_idle();
+
+    test_age_limits();
+  endtask
+
+  // ---------------------------------------------------------------
+  // walks with grant cycles worked out from the arbitration rules
+
+  // Start one walk on each used core, checking the reads' capture edges
+  // against the plan. Strides and age limits must be settled beforehand.
+  task automatic planned_walks(bit used [4], bit write [4], int base [4], int extent [4][4], int delay [4],
+                               bit partial [4], output arbitration_plan plan);
+    logic [15:0] masks [4][$];
+    longint first_due;
+    wait_all_idle();
+
+    // beats first, at most two per write walk, so that the walks keep their timing
+    for (int c = 0; c < 4; c++) begin
+      masks[c].delete();
+      if (used[c] && write[c]) begin
+        int total;
+        total = (extent[c][0] + 1) * (extent[c][1] + 1) * (extent[c][2] + 1) * (extent[c][3] + 1);
+        if (total > 2) begin
+          error("bench: a planned write walk has more than two requests");
+        end
+        for (int i = 0; i < total; i++) begin
+          masks[c].push_back(partial[c] ? random_mask() & 16'h7fff : 16'hffff);
+          send_beat(c, random_data(), masks[c][i]);
+        end
+      end
+    end
+    while (wr_has[0] || wr_has[1] || wr_has[2] || wr_has[3]
+           || wr_queue[0].size() + wr_queue[1].size() + wr_queue[2].size() + wr_queue[3].size() > 0) begin
+      @(posedge clk_l2);
+    end
+    wait_edges(2);
+
+    for (int c = 0; c < 4; c++) begin
+      if (used[c]) begin
+        send_command(c, walk_packet(write[c], base[c], extent[c][0], extent[c][1], extent[c][2], extent[c][3]),
+                     0, delay[c]);
+      end
+    end
+    while (cmd_has[0] || cmd_has[1] || cmd_has[2] || cmd_has[3]
+           || cmd_queue[0].size() + cmd_queue[1].size() + cmd_queue[2].size() + cmd_queue[3].size() > 0) begin
+      @(posedge clk_l2);
+    end
+
+    // work out the grants from the walks the model holds
+    plan = new();
+    for (int p = 0; p < 4; p++) begin
+      plan.limit[p] = model.age_limit[p];
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (used[c]) begin
+        walk_record walk;
+        walk = model.walks[c][model.walks[c].size() - 1];
+        plan.add_walk(c, walk.accept, walk.write, walk.base, walk.extent, walk.stride, masks[c]);
+      end
+    end
+    if (!plan.run()) begin
+      error("bench: the arbitration plan did not finish");
+    end
+
+    // hand each read its capture edge
+    first_due = NEVER;
+    for (int c = 0; c < 4; c++) begin
+      if (used[c] && !write[c]) begin
+        walk_record walk;
+        walk = model.walks[c][model.walks[c].size() - 1];
+        foreach (model.pending[c][i]) begin
+          core_request request;
+          request = model.pending[c][i];
+          if (request.walk_id == walk.id) begin
+            longint granted;
+            granted = plan.requests[c][request.index].granted;
+            if (granted < plan.certain_before) begin
+              request.planned = 1;
+              request.due = granted + 5;
+            end else begin
+              request.not_before = plan.certain_before + 5;
+            end
+            if (granted + 5 < first_due) begin
+              first_due = granted + 5;
+            end
+          end
+        end
+      end
+    end
+    if (first_due <= label_now) begin
+      error("bench: the plan was ready too late to check the first read");
+    end
+    wait_all_idle();
+  endtask
+
+  // Write one configuration register from a set of cores at one edge; the
+  // highest core's value is the one kept
+  task automatic config_together(int index, bit writers [4], logic [47:0] values [4]);
+    wait_all_idle();
+    for (int c = 0; c < 4; c++) begin
+      if (writers[c]) begin
+        send_command(c, config_packet(index, values[c]));
+      end
+    end
+    while (cmd_has[0] || cmd_has[1] || cmd_has[2] || cmd_has[3]) begin
+      @(posedge clk_l2);
+    end
+    wait_edges(2);
+  endtask
+
+  // Age limit of a victim core whose oldest read is held at one bank by the
+  // other three cores while its younger read waits for a free bank. After a
+  // late start the younger read first competes at count 1, after an early
+  // start at count 0 (count 1 on core 0).
+  task automatic age_limit_case(int victim, logic [7:0] limit, bit late_start);
+    bit used [4];
+    bit write [4];
+    int base [4];
+    int extent [4][4];
+    int delay [4];
+    bit partial [4];
+    bit writers [4];
+    logic [47:0] values [4];
+    int bank;
+    int writer;
+    arbitration_plan plan;
+    int held;
+    bit younger_first;
+    bank = $urandom_range(7, 0);
+
+    // strides: the blockers stay on one bank
+    for (int c = 0; c < 4; c++) begin
+      if (c == victim) begin
+        send_command(c, config_packet(c, late_start ? strides(1) : strides(8, 1)));
+      end else begin
+        send_command(c, config_packet(c, strides(8)));
+      end
+    end
+
+    // the limit, sometimes with a lower core writing another value at the same edge
+    writer = $urandom_range(3, 0);
+    for (int c = 0; c < 4; c++) begin
+      writers[c] = c == writer || (c < writer && $urandom_range(1, 0) == 1);
+      values[c] = c == writer ? 48'(limit) : {$urandom, $urandom};
+    end
+    config_together(4 + victim, writers, values);
+    for (int c = 0; c < 4; c++) begin
+      writers[c] = 0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (c != victim) begin
+        writers[c] = 1;
+        values[c] = '0;
+        values[c][7:0] = $urandom_range(3, 0) == 0 ? 8'hff : 8'($urandom_range(3, 0));
+        config_together(4 + c, writers, values);
+        writers[c] = 0;
+      end
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      used[c] = 1;
+      write[c] = 0;
+      partial[c] = 0;
+      extent[c] = '{0, 0, 0, 0};
+      if (c == victim) begin
+        base[c] = 256 + 64 * c + bank;
+        extent[c][0] = 1;
+        extent[c][1] = late_start ? 0 : 1;
+        delay[c] = late_start ? 1 : 0;
+      end else begin
+        base[c] = 512 + 64 * c + bank;
+        extent[c][0] = 5;
+        delay[c] = 0;
+      end
+    end
+    planned_walks(used, write, base, extent, delay, partial, plan);
+
+    // The younger read overtakes while the count is below the limit. After an
+    // early start it arrives at count 0, except on core 0, whose first read wins at once.
+    held = late_start ? 0 : 1;
+    younger_first = plan.requests[victim][held + 1].granted < plan.requests[victim][held].granted;
+    if (younger_first != (int'(limit) > (late_start || victim == 0 ? 1 : 0))) begin
+      error($sformatf("bench: the plan for core %0d with age limit %0d puts the younger read %s",
+                      victim, limit, younger_first ? "first" : "last"));
+    end
+  endtask
+
+  // Small random walks on all cores with random age limits, every read timed
+  task automatic random_planned_case();
+    arbitration_plan plan;
+    bit used [4];
+    bit write [4];
+    int base [4];
+    int extent [4][4];
+    int delay [4];
+    bit partial [4];
+    int choices [8];
+    choices = '{8, 1, 2, 16, -8, 3, 9, -1};
+    for (int c = 0; c < 4; c++) begin
+      int s [4];
+      for (int d = 0; d < 4; d++) begin
+        s[d] = choices[$urandom_range(7, 0)];
+      end
+      send_command(c, config_packet(c, strides(s[0], s[1], s[2], s[3])));
+    end
+    for (int p = 0; p < 4; p++) begin
+      int pick;
+      pick = $urandom_range(4, 0);
+      send_command($urandom_range(3, 0), config_packet(4 + p, 48'(pick == 4 ? 255 : pick)));
+    end
+    wait_all_idle();
+    for (int c = 0; c < 4; c++) begin
+      used[c] = $urandom_range(7, 0) != 0;
+      write[c] = $urandom_range(3, 0) == 0;
+      partial[c] = $urandom_range(1, 0) == 1;
+      base[c] = 8 * $urandom_range(100, 20) + $urandom_range(3, 0);
+      delay[c] = $urandom_range(3, 0);
+      extent[c] = '{0, 0, 0, 0};
+      if (write[c]) begin
+        extent[c][$urandom_range(3, 0)] = $urandom_range(1, 0);
+      end else begin
+        for (int d = 0; d < 4; d++) begin
+          extent[c][d] = $urandom_range(3, 0) == 0 ? 1 : 0;
+        end
+        extent[c][0] = $urandom_range(4, 0);
+      end
+    end
+    planned_walks(used, write, base, extent, delay, partial, plan);
+  endtask
+
+  task automatic test_age_limits();
+    logic [7:0] limits [5];
+    limits = '{8'h00, 8'h01, 8'h02, 8'h03, 8'hff};
+    $display("age limits: a held oldest read and a younger read, every core and limit");
+    for (int victim = 0; victim < 4; victim++) begin
+      for (int i = 0; i < 5; i++) begin
+        age_limit_case(victim, limits[i], 1);
+        age_limit_case(victim, limits[i], 0);
+      end
+    end
+    $display("small random walks with every read timed");
+    for (int round = 0; round < 80; round++) begin
+      random_planned_case();
+    end
+    for (int c = 0; c < 5; c++) begin
+      send_command(c % 4, config_packet(4 + c, 48'hff));
+    end
+    set_all_strides(strides(1));
+    wait_all_idle();
   endtask
 
   // ---------------------------------------------------------------
@@ -1634,8 +1882,8 @@ module l2x_slice_tb;
   // configuration packets
 
   task automatic test_config();
-    $display("filling words 0 to 1023");
-    fill_words(0, 1024);
+    $display("filling all 2048 words");
+    fill_words(0, 2048);
     set_all_strides(strides(1));
     wait_all_idle();
 
@@ -1718,6 +1966,29 @@ module l2x_slice_tb;
     wait_all_idle();
     send_command(0, config_packet(0, strides(1, 1, 1, 1)));
     send_command(0, walk_packet(0, 500, 1, 1, 1, 1));
+    wait_all_idle();
+
+    // every set of cores on each stride register, then a 4-D walk with it
+    $display("one stride register written by every set of cores at one edge, 4-D walks");
+    for (int r = 0; r < 4; r++) begin
+      for (int set = 1; set < 16; set++) begin
+        bit writers [4];
+        logic [47:0] values [4];
+        for (int c = 0; c < 4; c++) begin
+          int s [4];
+          writers[c] = set[c];
+          for (int d = 0; d < 4; d++) begin
+            s[d] = $urandom_range(400, 0) - 200;
+          end
+          values[c] = strides(s[0], s[1], s[2], s[3]);
+        end
+        config_together(r, writers, values);
+        send_command(r, walk_packet(0, $urandom_range(2047, 0), $urandom_range(2, 1), $urandom_range(2, 1),
+                                    $urandom_range(2, 1), $urandom_range(2, 1)));
+        wait_all_idle();
+      end
+    end
+
     send_command(0, config_packet(0, strides(2047, -2048, 1024, 100)));
     send_command(0, walk_packet(0, 520, 1, 2, 1, 1));
     wait_all_idle();
@@ -1819,6 +2090,10 @@ module l2x_slice_tb;
         @(posedge clk_l2);
       end
       wait_all_idle();
+    end
+    $display("small random walks with every read timed");
+    for (int round = 0; round < 50; round++) begin
+      random_planned_case();
     end
     for (int c = 0; c < 5; c++) begin
       send_command(c % 4, config_packet(4 + c, 48'hff));
@@ -1938,8 +2213,8 @@ module l2x_slice_tb;
     wait_all_idle();
     wait_edges(4);
     drain_model_errors();
-    $display("%0d reads checked, %0d writes recorded, %0d words returned to cores, %0d notes",
-             model.reads_checked, model.writes_recorded, returns_total, note_count);
+    $display("%0d reads checked, %0d of them timed by the arbitration rules, %0d writes recorded, %0d words returned to cores, %0d notes",
+             model.reads_checked, model.reads_timed, model.writes_recorded, returns_total, note_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
