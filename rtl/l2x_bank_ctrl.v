@@ -17,7 +17,6 @@ module l2x_bank_ctrl #(
     input  wire [15:0]      grant_mask,
 
     // state seen by the spine
-    output reg              busy,
     output wire             active,
     output wire [PORTS-1:0] port_pending,
 
@@ -28,6 +27,7 @@ module l2x_bank_ctrl #(
     output reg  [127:0]     read_data
 );
 
+    reg              busy;
     reg              request_valid;
     reg              request_write;
     reg              request_partial;
@@ -44,7 +44,6 @@ module l2x_bank_ctrl #(
     wire             sram_write;
     reg  [127:0]     sram_wdata;
     wire [127:0]     sram_rdata;
-    integer          k;
 
     // Bank request register
     always @(posedge clk) begin
@@ -53,7 +52,7 @@ module l2x_bank_ctrl #(
             busy <= 1'b0;
         end else begin
             request_valid <= grant_valid;
-            busy <= grant_valid & grant_write & grant_partial;
+            busy <= grant_partial;
         end
     end
 
@@ -97,7 +96,8 @@ module l2x_bank_ctrl #(
     assign sram_enable = request_valid | merging;
     assign sram_write = (request_valid & request_write & ~request_partial) | merging;
 
-    always @* begin
+    always @* begin : merge
+        integer k;
         for (k = 0; k < 16; k = k + 1) begin
             if (request_mask[k] || !merging) begin
                 sram_wdata[k*8 +: 8] = request_wdata[k*8 +: 8];

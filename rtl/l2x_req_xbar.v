@@ -26,12 +26,11 @@ module l2x_req_xbar #(
     output reg  [8*16-1:0]        bank_mask
 );
 
-    integer b;
-    integer j;
-    reg     hit;
-
     // Select the granted entry of each bank with an AND-OR over one-hot grants
-    always @* begin
+    always @* begin : select
+        integer b;
+        integer j;
+        reg     hit;
         bank_valid = 8'd0;
         bank_write = 8'd0;
         bank_partial = 8'd0;

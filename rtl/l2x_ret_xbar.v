@@ -15,12 +15,11 @@ module l2x_ret_xbar #(
     output reg  [PORTS*128-1:0] return_data
 );
 
-    integer p;
-    integer b;
-    reg     hit;
-
     // Select the bank that returns a word to each port; one grant per port per cycle leaves at most one
-    always @* begin
+    always @* begin : select
+        integer p;
+        integer b;
+        reg     hit;
         return_valid = {PORTS{1'b0}};
         return_tag = {PORTS*8{1'b0}};
         return_data = {PORTS*128{1'b0}};

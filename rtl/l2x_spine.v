@@ -53,7 +53,9 @@ module l2x_spine #(
 
     // arbitration
     wire [ENTRIES*ENTRIES-1:0] older;
+    wire [PORTS*DEPTH*DEPTH-1:0] sibling_older;
     wire [ENTRIES*ENTRIES-1:0] same_bank;
+    wire [ENTRIES-1:0]         bank_busy;
     wire [ENTRIES-1:0]         oldest;
     wire [ENTRIES-1:0]         win;
     wire [8*ENTRIES-1:0]       winner;
@@ -67,7 +69,6 @@ module l2x_spine #(
     wire [8*8-1:0]             bank_tag;
     wire [8*128-1:0]           bank_wdata;
     wire [8*16-1:0]            bank_mask;
-    wire [7:0]                 busy;
     wire [7:0]                 bank_active;
     wire [8*PORTS-1:0]         port_pending;
     reg  [7:0]                 bank_waiting;
@@ -85,8 +86,8 @@ module l2x_spine #(
     genvar p;
     genvar e;
     genvar q;
-    integer b;
-    integer j;
+    genvar m;
+    genvar k;
 
     // Request windows
     generate
@@ -94,29 +95,30 @@ module l2x_spine #(
             l2x_window #(
                 .DEPTH (DEPTH)
             ) u_window (
-                .clk         (clk),
-                .logic_rst_n (logic_rst_n),
-                .scan_en     (scan_en),
-                .gate_enable (window_gate_enable[p]),
-                .req_valid   (req_valid[p]),
-                .req_ready   (req_ready[p]),
-                .req_addr    (req_addr[p*11 +: 11]),
-                .req_write   (req_write[p]),
-                .req_tag     (req_tag[p*8 +: 8]),
-                .req_wdata   (req_wdata[p*128 +: 128]),
-                .req_mask    (req_mask[p*16 +: 16]),
-                .age_limit   (age_limit[p*8 +: 8]),
-                .expired     (expired[p]),
-                .oldest      (oldest[p*DEPTH +: DEPTH]),
-                .pop         (win[p*DEPTH +: DEPTH]),
-                .enter       (enter[p*DEPTH +: DEPTH]),
-                .valid       (valid[p*DEPTH +: DEPTH]),
-                .addr        (entry_addr[p*DEPTH*11 +: DEPTH*11]),
-                .write       (entry_write[p*DEPTH +: DEPTH]),
-                .partial     (entry_partial[p*DEPTH +: DEPTH]),
-                .tag         (entry_tag[p*DEPTH*8 +: DEPTH*8]),
-                .wdata       (entry_wdata[p*DEPTH*128 +: DEPTH*128]),
-                .mask        (entry_mask[p*DEPTH*16 +: DEPTH*16])
+                .clk           (clk),
+                .logic_rst_n   (logic_rst_n),
+                .scan_en       (scan_en),
+                .gate_enable   (window_gate_enable[p]),
+                .req_valid     (req_valid[p]),
+                .req_ready     (req_ready[p]),
+                .req_addr      (req_addr[p*11 +: 11]),
+                .req_write     (req_write[p]),
+                .req_tag       (req_tag[p*8 +: 8]),
+                .req_wdata     (req_wdata[p*128 +: 128]),
+                .req_mask      (req_mask[p*16 +: 16]),
+                .age_limit     (age_limit[p*8 +: 8]),
+                .expired       (expired[p]),
+                .sibling_older (sibling_older[p*DEPTH*DEPTH +: DEPTH*DEPTH]),
+                .pop           (win[p*DEPTH +: DEPTH]),
+                .enter         (enter[p*DEPTH +: DEPTH]),
+                .valid         (valid[p*DEPTH +: DEPTH]),
+                .oldest        (oldest[p*DEPTH +: DEPTH]),
+                .addr          (entry_addr[p*DEPTH*11 +: DEPTH*11]),
+                .write         (entry_write[p*DEPTH +: DEPTH]),
+                .partial       (entry_partial[p*DEPTH +: DEPTH]),
+                .tag           (entry_tag[p*DEPTH*8 +: DEPTH*8]),
+                .wdata         (entry_wdata[p*DEPTH*128 +: DEPTH*128]),
+                .mask          (entry_mask[p*DEPTH*16 +: DEPTH*16])
             );
 
             assign request_bank[p*3 +: 3] = req_addr[p*11 +: 3];
@@ -139,13 +141,27 @@ module l2x_spine #(
         .DEPTH   (DEPTH),
         .ENTRIES (ENTRIES)
     ) u_age_matrix (
-        .clk          (clk),
-        .enter        (enter),
-        .entry_bank   (entry_bank),
-        .request_bank (request_bank),
-        .older        (older),
-        .same_bank    (same_bank)
+        .clk           (clk),
+        .enter         (enter),
+        .entry_bank    (entry_bank),
+        .request_bank  (request_bank),
+        .win           (win),
+        .entry_partial (entry_partial),
+        .older         (older),
+        .same_bank     (same_bank),
+        .bank_busy     (bank_busy)
     );
+
+    // Hand each window the ages of its own slots
+    generate
+        for (p = 0; p < PORTS; p = p + 1) begin : sibling
+            for (m = 0; m < DEPTH; m = m + 1) begin : older_slot
+                for (k = 0; k < DEPTH; k = k + 1) begin : younger_slot
+                    assign sibling_older[(p*DEPTH+m)*DEPTH+k] = older[(p*DEPTH+m)*ENTRIES + p*DEPTH+k];
+                end
+            end
+        end
+    endgenerate
 
     // Pick one entry per bank
     l2x_bank_arbiter #(
@@ -154,12 +170,12 @@ module l2x_spine #(
         .ENTRIES (ENTRIES)
     ) u_bank_arbiter (
         .valid      (valid),
+        .oldest     (oldest),
         .entry_bank (entry_bank),
         .older      (older),
         .same_bank  (same_bank),
-        .busy       (busy),
+        .bank_busy  (bank_busy),
         .expired    (expired),
-        .oldest     (oldest),
         .win        (win),
         .winner     (winner)
     );
@@ -188,7 +204,9 @@ module l2x_spine #(
     );
 
     // Find banks that window entries wait for
-    always @* begin
+    always @* begin : find_waiting
+        integer b;
+        integer j;
         bank_waiting = 8'd0;
         for (b = 0; b < 8; b = b + 1) begin
             for (j = 0; j < ENTRIES; j = j + 1) begin
@@ -224,7 +242,6 @@ module l2x_spine #(
                     .grant_tag     (bank_tag[h*8 +: 8]),
                     .grant_wdata   (bank_wdata[h*128 +: 128]),
                     .grant_mask    (bank_mask[h*16 +: 16]),
-                    .busy          (busy[h]),
                     .active        (bank_active[h]),
                     .port_pending  (port_pending[h*PORTS +: PORTS]),
                     .read_valid    (read_valid[h]),
@@ -267,14 +284,15 @@ module l2x_spine #(
     endgenerate
 
     // Mark ports with operations in flight after this edge
-    always @* begin
+    always @* begin : collect_pending
+        integer b;
         pipeline_active = {PORTS{1'b0}};
         for (b = 0; b < 8; b = b + 1) begin
             pipeline_active = pipeline_active | port_pending[b*PORTS +: PORTS];
         end
     end
 
-    // Register port activity; a request offered while the window is full finds it busy anyway
+    // Register port activity; an offered request counts, since the window refuses one only while it is full
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : activity
             always @(posedge clk) begin
