@@ -54,9 +54,9 @@ build/depths/%/pass: $(RTL) $(BENCH) $(MODELS)
 	set -e; for run in $(PLUSARGS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
 	    echo "depth $*: $$args"; \
-	    build/depths/$*/obj/Vl2x_slice_tb $$args +period_ns=1.176 > build/depths/$*/run.log 2>&1 || true; \
+	    build/depths/$*/obj/Vl2x_slice_tb $$args +window_depth=$* +period_ns=1.176 > build/depths/$*/run.log 2>&1 || true; \
 	    grep "^FIGURE" build/depths/$*/run.log || true; \
-	    tail -n 1 build/depths/$*/run.log | grep -qx "BENCH PASS" || { echo "depth $*: $$args failed"; tail -n 5 build/depths/$*/run.log; exit 1; }; \
+	    grep -v '^- ' build/depths/$*/run.log | tail -n 1 | grep -qx "BENCH PASS" || { echo "depth $*: $$args failed"; tail -n 5 build/depths/$*/run.log; exit 1; }; \
 	done
 	touch $@
 

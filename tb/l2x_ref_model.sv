@@ -8,7 +8,8 @@ package l2x_ref_pkg;
   localparam int CORES = 4;
   localparam int PORTS = 5;
   localparam int AXI_PORT = 4;
-  localparam int WINDOW_DEPTH = 2;
+  // Window depth of the design under test, from +window_depth (default 2)
+  int window_depth = 2;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int MATERIALIZE_AHEAD = 160;
 
@@ -213,7 +214,7 @@ package l2x_ref_pkg;
 
         // fill each window by one request
         for (int p = 0; p < CORES; p++) begin
-          if (window[p].size() < WINDOW_DEPTH && next[p] < requests[p].size()
+          if (window[p].size() < window_depth && next[p] < requests[p].size()
               && requests[p][next[p]].nominal <= t) begin
             requests[p][next[p]].entered = t;
             window[p].push_back(requests[p][next[p]]);

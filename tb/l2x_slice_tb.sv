@@ -1518,7 +1518,8 @@ module l2x_slice_tb;
     // early start it arrives at count 0, except on core 0, whose first read wins at once.
     held = late_start ? 0 : 1;
     younger_first = plan.requests[victim][held + 1].granted < plan.requests[victim][held].granted;
-    if (younger_first != (int'(limit) > (late_start || victim == 0 ? 1 : 0))) begin
+    // A window of one entry has no younger read to overtake
+    if (younger_first != (l2x_ref_pkg::window_depth > 1 && int'(limit) > (late_start || victim == 0 ? 1 : 0))) begin
       error($sformatf("bench: the plan for core %0d with age limit %0d puts the younger read %s",
                       victim, limit, younger_first ? "first" : "last"));
     end
@@ -2184,6 +2185,9 @@ module l2x_slice_tb;
     end
     if (!$value$plusargs("trace_until=%d", trace_until)) begin
       trace_until = 0;
+    end
+    if ($value$plusargs("window_depth=%d", l2x_ref_pkg::window_depth)) begin
+      $display("window depth %0d", l2x_ref_pkg::window_depth);
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
