@@ -1,0 +1,45 @@
+Runs
+====
+
+Every flow and sign-off run of the base revision that decided something.
+Slack is at the slow corner (SS, 0.63 V, 100 C) with 35 ps of setup
+uncertainty and 5 % OCV. Cells are counted on the scan netlist at global
+placement, without taps, fill and decap. A dash means the stage was not
+reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+     - Record
+   * - synth-depths
+     - 2ef331b
+     - Synthesis at depths 1, 2, 3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,418 / 41,906 / 50,061 (synthesis)
+     - 5,046 / 5,962 / 7,059
+     - `synth_depths.rst`
+   * - place-01
+     - c52e4c0
+     - Repair at placement, trial global route
+     - +76.7 (ideal clock)
+     - 0
+     - not repaired
+     - 36 (trial, M2 to M7)
+     - \-
+     - 44,880
+     - 7,346
+     - `place_01.rst`
