@@ -14,12 +14,13 @@ MODELS := sim/fakeram_256x128.v sim/fakeregfile_64x64.v
 -include flow/flow.mk
 -include model/model.mk
 
-# The README's test command: function checks, then the flow through global
-# placement with its own checks and the early sign-off of the placed database
+# The README's test command: function checks (with mutants and coverage) and
+# the four-state reset check, then the flow through global placement with its
+# own checks and the early sign-off of the placed database
 ci: ci-function ci-flow
 
 ci-function: xcheck xcheck-selftest
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4
 
 ci-flow: place-ci
 	signoff run $(CONFIG) --early build/l2x_slice/3_3_gpl.odb -j 4
