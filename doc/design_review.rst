@@ -37,9 +37,9 @@ named by their plusargs, as ``signoff`` names them.
      - A read rides only if it competes, its port has no other grant, and no
        write to that word is older than it. A written-before flag is set at
        window entry.
-     - Ordering model with multicast, and its variant without the flag,
-       which fails (``make model``). The final revision's directed bench run
-       follows with the multicast patch.
+     - Ordering models with multicast pass, and their variant without the
+       flag fails with this case (``make model``). The final revision's
+       directed bench run is open until the multicast patch exists.
    * - R3
      - Serious
      - Lying down, the four west banks' buses (1,132 wires) leave the spine
@@ -75,7 +75,8 @@ named by their plusargs, as ``signoff`` names them.
        is 1, so chains drop bits.
      - Every ICG's test enable on ``scan_en``, the inferred ones included,
        connected by the scan script.
-     - Scan shift simulation through every chain on the netlist with scan.
+     - Scan shift simulation through every chain on the netlist with scan
+       (``make scan-shift``).
    * - R7
      - Minor
      - With a one-entry queue head and a registered read address, the head
@@ -112,8 +113,11 @@ named by their plusargs, as ``signoff`` names them.
        order".
      - The pick runs over competing entries; the interface chapter states the
        grant order among competing entries.
-     - Bench run ``test=age``: age limits 0, 1 and none, with a same-word
-       read and write across ports.
+     - Bench run ``test=collision``: age limits 0, 1, 2 and none under
+       contention, with same-word reads and writes across ports. Bench run
+       ``test=window``: every core's oldest read held at a bank with limits
+       0 to 3 and none, grant cycles checked against the interface's rules.
+       Ordering model (``make model``) with limits zero, one and never.
    * - R12
      - Minor
      - 43 % was defined on one database, and 47 % could be read on another

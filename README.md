@@ -1,0 +1,75 @@
+# Tournus-L2X slice
+
+Tournus-L2X is one shared-L2 tensor slice of a smartphone NPU in the ASAP7
+kit. It holds 32 KB in eight word-interleaved banks of 256 x 128 bits
+(`fakeram_256x128`), serves four NPU cores through stride walkers and the NoC
+DMA through an AXI4 slave, and runs on one clock, `clk_l2`, at 850 MHz. Eight
+age-ordered bank arbiters grant one request per bank per cycle from five
+request windows, and two 128-bit crossbars move data between the five ports
+and the eight banks. Four `fakeregfile_64x64` macros hold the walkers'
+pending-request queues.
+
+![Placed slice](doc/images/placement.png)
+
+The design is flat. The base revision ships first. The final revision (weight
+multicast) will be applied as a patch in `eco/` and laid out in the same
+outline and pins.
+
+## Status
+
+The base revision's RTL, bench, ordering models and flow through placement
+are in place, and the placed slice meets the clock at the slow corner. It is
+not signed off: the clock tree, routing, the full sign-off run and RTL freeze
+are open, and the outline is provisional until freeze. The figures below come
+from commit c52e4c0 and the runs named in `runs/`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core requests accepted per cycle, workload | at least 3.5 | 3.910 | bench `test=workload`, depth 2 |
+| Unloaded read latency | at most 6 cycles | 5 | bench `test=latency` |
+| Setup slack at SS, placed, ideal clock | at least -59 ps before the tree | +76.7 ps, TNS 0 | run place-01 |
+| Cells, scan netlist at global placement | about 48,000 | 44,880 (WINDOW_DEPTH 2) | runs place-01, synth-depths |
+| Utilization at global placement | 43 % at freeze | 44.3 % (provisional outline) | run place-01 |
+| SLVT share | at most 32 % of cells | 7.2 % | run place-01 |
+| Trial global route overflow | none | 36 (row B east channel mouth) | run place-01 |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | `make mutants` |
+| Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | `make coverage` |
+| No control output unknown after reset | none | none | `make xcheck` |
+| Clock skew | at most 80 ps | open: no tree yet | |
+| Hold at SS and FF | no violation | open: not repaired | |
+| Static IR drop | at most 3 % | open: not run | |
+| Idle power | at most 15 % of the workload's | open: not run | |
+| DRC, LVS, antennas | clean | open: not routed | |
+
+The bank and queue macros have typical-only Liberty views, so every timing
+and power figure that passes through them is an estimate.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: lock, design, bench and mutants under `signoff`, then the flow through global placement with its checks and `signoff --early` |
+| `make bench` | The bench under `signoff` (Verilator) |
+| `make depths` | Every bench run at window depths 1 and 3, on a build-time copy of the top |
+| `make synth`, `make floorplan`, `make place` | Synthesis and the placement stages, each saving a database in `build/l2x_slice/` |
+| `make xcheck` | Four-state reset check of the RTL in Icarus (`make xcheck-selftest` shows it failing on a planted fault) |
+| `make flow-reports` | Utilization, SLVT share, worst paths by group, region densities, a trial global route and the placement picture |
+| `make model` | The Murphi ordering models (outside CI; needs the `rumur` package) |
+
+`build/` is a scratch folder and is never committed. Each stage restarts from
+the previous stage's database.
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off; only
+`SIGNOFF PASS` is signed off), OpenROAD and OpenROAD-flow-scripts (synthesis
+only), Yosys, Verilator, Icarus Verilog, KLayout and the ASAP7 kit, and
+`rumur` for the ordering models.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with floorplan, clocking and budgets.
+- `doc/interface.rst`: everything seen at the ports and registers.
+- `doc/ordering.rst`: the ordering models.
+- `doc/design_review.rst`: the review findings and what covers each.
+- `runs/`: the table of runs and a record of each run that decided something.
