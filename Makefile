@@ -12,6 +12,7 @@ MODELS := sim/fakeram_256x128.v sim/fakeregfile_64x64.v
 .PHONY: ci ci-function ci-flow lock bench mutants coverage depths xcheck xcheck-selftest signoff clean
 
 -include flow/flow.mk
+-include flow/backend.mk
 -include model/model.mk
 
 # The README's test command: function checks (with mutants and coverage) and

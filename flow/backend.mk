@@ -1,0 +1,94 @@
+# l2x_slice back end: clock tree, routing, stream and hand-off views
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_BUILD ?= build/l2x_slice
+FLOW_LOGS ?= $(FLOW_BUILD)/logs
+FLOW_REPORTS ?= $(FLOW_BUILD)/reports
+OPENROAD ?= openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+PYTHON_EXE ?= python3
+export FLOW_HOME NUM_CORES
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VIEWS_DIR := $(FLOW_BUILD)/views
+
+# Route on 8 threads, one route at a time, because a flat route takes about 20 GB
+ROUTE_THREADS := 8
+ROUTE_LOCK := flock build/backend/route.lock
+
+.PHONY: cts clock-report clock-report-final route finish gds views
+
+# clock tree, then repair at both corners
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_5_repair.odb flow/cts.tcl
+	$(call flow_stage,cts)
+
+# skew and insertion delay, one session a corner, after the tree and on
+# the final layout's parasitics
+clock-report: $(FLOW_REPORTS)/clock_cts_slow.rpt $(FLOW_REPORTS)/clock_cts_fast.rpt
+
+clock-report-final: $(FLOW_REPORTS)/clock_final_slow.rpt $(FLOW_REPORTS)/clock_final_fast.rpt
+
+$(FLOW_REPORTS)/clock_cts_%.rpt: $(FLOW_BUILD)/4_cts.odb scripts/clock_report.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	set -o pipefail; CORNER=$* CLOCK_ODB=$< $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+$(FLOW_REPORTS)/clock_final_%.rpt: $(FLOW_BUILD)/6_final.odb scripts/clock_report.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	set -o pipefail; CORNER=$* CLOCK_ODB=$< CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef \
+	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+# global route, then detailed route and antenna repair
+route: $(FLOW_BUILD)/5_2_route.odb
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) build/backend
+	set -o pipefail; NUM_CORES=$(ROUTE_THREADS) $(ROUTE_LOCK) \
+	    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/route.log
+
+# fill, final database, DEF and netlist
+finish: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb flow/finish.tcl
+	$(call flow_stage,finish)
+
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
+
+# stream with the platform's layer map; the memories ship no layout
+gds: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
+	set -o pipefail; $(PYTHON_EXE) flow/gds.py --def $< --top l2x_slice \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	        $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	    --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	        $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	    --allow-empty 'fakeram_256x128|fakeregfile_64x64' \
+	    --out $@ 2>&1 | tee $(FLOW_LOGS)/gds.log
+
+# abstract, timing models, parasitics, netlist, constraints and pin order
+views: $(VIEWS_DIR)/l2x_slice_slow.lib $(VIEWS_DIR)/l2x_slice_fast.lib \
+    $(VIEWS_DIR)/l2x_slice.lef $(VIEWS_DIR)/l2x_slice.v $(VIEWS_DIR)/l2x_slice.gds
+
+$(VIEWS_DIR)/l2x_slice_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	set -o pipefail; VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$*.log
+
+$(VIEWS_DIR)/l2x_slice.lef: $(FLOW_BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	set -o pipefail; VIEW_CORNER=none $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views.log
+
+$(VIEWS_DIR)/l2x_slice.v: $(FLOW_BUILD)/6_final.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/l2x_slice.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@

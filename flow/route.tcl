@@ -1,0 +1,134 @@
+# Global and detailed routing
+
+source flow/setup.tcl
+if {[info exists ::env(LAYOUT_DIR)]} {
+    set build_dir $::env(LAYOUT_DIR)
+}
+set reports $build_dir/reports
+file mkdir $reports
+set ::clock_tree_built 1
+
+proc report_slack {stage} {
+    foreach {check min_max} {setup max hold min} {
+        set wns [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
+        puts [format "%s: %s WNS %.1f ps, TNS %.1f ps" $stage $check $wns $tns]
+    }
+}
+
+# Run global route and return its total overflow
+proc route_globally {args} {
+    utl::teeStringBegin
+    global_route {*}$args
+    set log [utl::teeStringEnd]
+    set overflow ""
+    foreach line [split $log "\n"] {
+        regexp {^Total\s.*\s(\d+)\s*$} $line match overflow
+    }
+    if {$overflow eq ""} {
+        error "no overflow total in the global route report"
+    }
+    return $overflow
+}
+
+# Restart from the saved global route if asked
+if {[info exists ::env(ROUTE_FROM_GRT)]} {
+    open_stage 5_1_grt
+    set status [open $reports/5_1_grt.status]
+    set figures [read $status]
+    close $status
+} else {
+    open_stage 4_cts
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers 0.25
+    set_dont_use $dont_use_cells
+
+    # Route
+    pin_access
+    set overflow [route_globally -allow_congestion -verbose \
+        -congestion_report_file $reports/5_1_congestion.rpt]
+    puts "global route: overflow $overflow"
+    estimate_parasitics -global_routing
+    report_slack routed
+
+    # Repair slew and capacitance on the routed wires
+    repair_design -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+
+    # Keep the SLVT share under the specification's 32%
+    set cells 0
+    set slvt_cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match *_ASAP7_75t_* $master]} {
+            incr cells
+            if {[string match *_ASAP7_75t_SL $master]} {
+                incr slvt_cells
+            }
+        }
+    }
+    puts [format "SLVT share %.1f%% of %d cells" [expr {100.0 * $slvt_cells / $cells}] $cells]
+    if {$slvt_cells > 0.30 * $cells} {
+        set_dont_use *_ASAP7_75t_SL
+    }
+
+    # Repair setup and hold on the routed wires
+    estimate_parasitics -global_routing
+    repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
+    global_route -start_incremental
+    detailed_placement
+    set overflow [route_globally -end_incremental -allow_congestion \
+        -congestion_report_file $reports/5_1_congestion.rpt]
+    check_placement -verbose
+
+    # Record the figures that decide on detailed routing
+    estimate_parasitics -global_routing
+    report_slack grt
+    report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}
+    report_checks -path_delay min -group_path_count 1 -format full_clock_expanded
+    report_design_area
+    set figures [list overflow $overflow \
+        setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set status [open $reports/5_1_grt.status w]
+    puts $status $figures
+    close $status
+    save_stage 5_1_grt
+}
+
+# Route in detail only from a clean global route that nearly meets timing
+# Setup came out 20 to 45 ps better after detailed routing than at global
+# route on this kit, so a miss of up to 40 ps may still close.
+set setup_floor -40.0
+set hold_floor -5.0
+puts "global route: $figures"
+if {[dict get $figures overflow] > 0} {
+    error "global route overflows ([dict get $figures overflow]), so detailed routing is skipped"
+}
+if {[dict get $figures setup_wns] < $setup_floor || [dict get $figures hold_wns] < $hold_floor} {
+    if {![info exists ::env(ROUTE_ANYWAY)]} {
+        error "slack at global route is below $setup_floor ps setup or $hold_floor ps hold, so detailed routing is skipped (ROUTE_ANYWAY=1 routes it)"
+    }
+    puts "slack at global route is below the floor; routing anyway as asked"
+}
+
+# Route in detail
+set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc $reports/5_2_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas and route the changes
+set rounds 0
+check_antennas -report_file $reports/5_2_antennas.rpt
+while {[ant::antenna_violation_count] > 0 && $rounds < 3} {
+    repair_antennas -iterations 5
+    detailed_route {*}$route_args
+    check_antennas -report_file $reports/5_2_antennas.rpt
+    incr rounds
+}
+puts "antenna repair rounds: $rounds, nets in violation: [ant::antenna_violation_count]"
+puts "detailed route: [drt::detailed_route_num_drvs] violations"
+
+save_stage 5_2_route
