@@ -73,11 +73,11 @@ xcheck-selftest:
 	cp rtl/*.v build/xcheck_fault/rtl/
 	sed -i -f tests/cases/xcheck_no_ready_reset.sed build/xcheck_fault/rtl/l2x_cmd_decoder.v
 	! cmp -s rtl/l2x_cmd_decoder.v build/xcheck_fault/rtl/l2x_cmd_decoder.v
-	if XCHECK_RTL=build/xcheck_fault/rtl XCHECK_OUT=build/xcheck_fault/out scripts/xcheck.sh; then \
+	if XCHECK_RTL=build/xcheck_fault/rtl XCHECK_OUT=build/xcheck_fault/out scripts/xcheck.sh > build/xcheck_fault/selftest.log 2>&1; then \
 	    echo "xcheck-selftest: the check passed a design with an unreset ready"; exit 1; \
-	else \
-	    echo "xcheck-selftest: the check failed on the planted fault, as it must"; \
 	fi
+	grep "unknown control output" build/xcheck_fault/selftest.log | tail -n 1
+	echo "xcheck-selftest: the check failed on the planted fault, as it must"
 
 clean:
 	rm -rf build/*
