@@ -62,7 +62,11 @@ Power
 The block's supplies are ``VDD`` and ``VSS``. The grid has M1 and M2 rails,
 M5 and M6 straps at a 5.4 um pitch, and M7 straps at a 10.8 um pitch that
 carry the block's supply pins. M8 and M9 are left to the top, whose M8 straps
-must land on the slice's M7 straps. The slice's static IR-drop limit is 3 %
+must land on the slice's M7 straps. Sign-off feeds the slice where M8
+straps 21.6 um apart would cross the M7 straps (121 points on each rail,
+written by ``scripts/power_sources.tcl`` from the grid), so a top with a
+wider M8 pitch sees more drop in the slice than signed off. The slice's
+static IR-drop limit is 3 %
 of the supply on each rail. That is the slice's share only: the top's own
 drop in M8, M9 and the bumps comes on top of it, and the chip budget must hold
 both.

@@ -1,5 +1,5 @@
 # Tournus-L2X slice, base revision
-include = "signoff/l2x_slice.limits.toml"
+include = ["signoff/l2x_slice.limits.toml", "signoff/l2x_slice_power.toml"]
 design = "design.json"
 patience = 4
 
