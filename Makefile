@@ -9,7 +9,7 @@ BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.
 PLUSARGS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 MODELS := sim/fakeram_256x128.v sim/fakeregfile_64x64.v
 
-.PHONY: ci ci-function ci-flow lock bench mutants coverage depths xcheck xcheck-selftest signoff clean
+.PHONY: ci ci-function ci-flow lock bench mutants coverage depths xcheck xcheck-selftest scan-shift scan-shift-selftest idle-power idle-power-selftest signoff clean
 
 -include flow/flow.mk
 -include flow/backend.mk
@@ -25,6 +25,7 @@ ci-function: xcheck xcheck-selftest
 
 ci-flow: place-ci
 	signoff run $(CONFIG) --early build/l2x_slice/3_3_gpl.odb -j 4
+	$(MAKE) --no-print-directory scan-shift scan-shift-selftest
 
 # Compare the locked limits with the project's copies
 lock:
@@ -78,6 +79,48 @@ xcheck-selftest:
 	fi
 	grep "unknown control output" build/xcheck_fault/selftest.log | tail -n 1
 	echo "xcheck-selftest: the check failed on the planted fault, as it must"
+
+# Scan shift through every chain of the netlist with scan (SCAN_DB, default 3_3_gpl)
+scan-shift:
+	scripts/scan_shift.sh
+
+# The same check must fail on a netlist with one flop cut out of a chain
+scan-shift-selftest:
+	mkdir -p build/ownchecks
+	if SCAN_OUT=build/ownchecks/scan_fault SCAN_FAULT=tests/cases/scan_link_cut.tcl \
+	        scripts/scan_shift.sh > build/ownchecks/scan_fault.log 2>&1; then \
+	    cat build/ownchecks/scan_fault.log; \
+	    echo "scan-shift-selftest: the check passed a chain with a flop cut out"; exit 1; \
+	fi
+	grep "chain [0-9]* FAILED" build/ownchecks/scan_fault.log
+	echo "scan-shift-selftest: the check failed on the planted fault, as it must"
+
+# Idle standard-cell power against the workload's (POWER_DB, default 3_5_repair;
+# POWER_SPEF for extracted parasitics)
+idle-power:
+	scripts/idle_power.sh
+
+# The same check must fail when the idle window is the workload's or is missing,
+# and its ratio must rise when no coarse clock gate can close. It reuses the
+# simulation and the database copy of idle-power.
+idle-power-selftest:
+	test -f build/ownchecks/power/result.txt
+	if POWER_REUSE=build/ownchecks/power POWER_OUT=build/ownchecks/power_swapped \
+	        POWER_LOG_FAULT=tests/cases/power_idle_is_workload.sed scripts/idle_power.sh; then \
+	    echo "idle-power-selftest: the check passed with the workload window as the idle one"; exit 1; \
+	fi
+	grep "above 15%" build/ownchecks/power_swapped/result.txt
+	if POWER_REUSE=build/ownchecks/power POWER_OUT=build/ownchecks/power_missing \
+	        POWER_LOG_FAULT=tests/cases/power_no_idle_window.sed scripts/idle_power.sh > build/ownchecks/power_missing.log 2>&1; then \
+	    echo "idle-power-selftest: the check passed without an idle window"; exit 1; \
+	fi
+	grep "values of idle_end_ns" build/ownchecks/power_missing.log
+	POWER_DB=build/ownchecks/power/database.odb POWER_OUT=build/ownchecks/power_gates_open \
+	    POWER_FAULT=tests/cases/power_gates_open.tcl scripts/idle_power.sh || true
+	python3 -c "import re, sys; read = lambda path: float(re.search(r'idle_power_ratio_pct (\S+)', open(path).read()).group(1)); \
+	    good, fault = read('build/ownchecks/power/result.txt'), read('build/ownchecks/power_gates_open/result.txt'); \
+	    print(f'idle ratio {good:.2f}% as built, {fault:.2f}% with every GATE_ENABLE bit held at 0'); sys.exit(fault <= good)"
+	echo "idle-power-selftest: the check failed on both planted faults and its ratio rose with the gates held open"
 
 clean:
 	rm -rf build/*
