@@ -11,6 +11,15 @@ set_dont_use $dont_use_cells
 # The platform's clock wire estimate is M3-like (51 ohm/um); the trunk runs on M5
 set_wire_rc -clock -layer M5
 
+# Read the constraints again once the tree is built, with scan_en free as
+# open_stage leaves it
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::flow_sdc
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 proc report_slack {stage} {
     foreach {check min_max} {setup max hold min} {
         set wns [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
@@ -47,10 +56,238 @@ foreach inst [$block getInsts] {
 }
 puts "detached [llength $macro_clocks] memory clock pins"
 
+# Size up the inferred clock gates
+# Synthesis maps the fine gates to ICGx1, which takes about 60 ps at SS to
+# drive the root buffer of its subtree. ICGx2 takes about 35.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster $gate_master
+        incr resized
+    }
+}
+puts "clock gates sized up: $resized"
+
 # Build the tree
 repair_clock_inverters
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
+    -sink_clustering_enable -balance_levels -obstruction_aware -repair_clock_nets
+detailed_placement
+read_constraints
+
+# Balance the register tree by leaf
+# The tree builder balances the gated branches against the free ones by
+# its own delay model, and misses by up to 40 ps each way at SS. Each leaf
+# net's registers are timed here, delay buffers upstream of a late subtree
+# are taken out where every leaf below stays inside the window, and early
+# leaves get delay buffers in front of their driver.
+set balance_window 50.0
+set balance_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# Return a dict of leaf net name to the mean late arrival of its registers
+proc leaf_arrivals {} {
+    set sums [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] getType] eq "BLOCK"} {
+            continue
+        }
+        set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[dict exists $sums $net]} {
+            lassign [dict get $sums $net] total count
+            dict set sums $net [list [expr {$total + $arrival}] [expr {$count + 1}]]
+        } else {
+            dict set sums $net [list $arrival 1]
+        }
+    }
+    set means [dict create]
+    dict for {net entry} $sums {
+        lassign $entry total count
+        dict set means $net [list [expr {$total / $count}] $count]
+    }
+    return $means
+}
+
+# Return the leaf nets below a clock net, through buffers and gates
+proc leaves_below {net means} {
+    set nets [list $net]
+    set leaves {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        if {[dict exists $means [$current getName]]} {
+            lappend leaves [$current getName]
+        }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+# Tell whether a tree builder's delay buffer drives a net from above
+proc behind_delay {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match delaybuf_* [$driver getName]]} {
+            return 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# Spread of the leaf means
+proc leaf_spread {means} {
+    set values {}
+    dict for {net entry} $means {
+        lappend values [lindex $entry 0]
+    }
+    set values [lsort -real $values]
+    return [list [lindex $values 0] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
+}
+
+estimate_parasitics -placement
+set means [leaf_arrivals]
+lassign [leaf_spread $means] low median high
+puts [format "leaf balance: %d leaf nets, means %.1f to %.1f ps, median %.1f ps" [dict size $means] $low $high $median]
+
+# Take out delay buffers above late subtrees
+# The latest leaf without a delay buffer above it sets the window's top.
+set top -1e9
+dict for {net entry} $means {
+    if {![behind_delay [$block findNet $net]]} {
+        set top [expr {max($top, [lindex $entry 0])}]
+    }
+}
+set bottom [expr {$top - $balance_window}]
+puts [format "leaf balance: window %.1f to %.1f ps" $bottom $top]
+foreach round {1 2 3 4 5 6} {
+    set removed 0
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+        set leaves [leaves_below $output $means]
+        if {[llength $leaves] == 0} {
+            continue
+        }
+        set earliest 1e9
+        set latest -1e9
+        set free 1
+        foreach leaf $leaves {
+            if {[dict exists $touched $leaf]} {
+                set free 0
+            }
+            set arrival [lindex [dict get $means $leaf] 0]
+            set earliest [expr {min($earliest, $arrival)}]
+            set latest [expr {max($latest, $arrival)}]
+        }
+        if {$free && $latest > $top && $earliest - $delay > $bottom} {
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            foreach leaf $leaves {
+                dict set touched $leaf 1
+            }
+            incr removed
+        }
+    }
+    estimate_parasitics -placement
+    set means [leaf_arrivals]
+    lassign [leaf_spread $means] low median high
+    puts [format "leaf balance: round %d removed %d delay buffers, means %.1f to %.1f ps" $round $removed $low $high]
+    if {$removed == 0} {
+        break
+    }
+}
+
+# Delay early leaves in front of their driver
+set target [expr {$high - $balance_window}]
+puts [format "leaf balance: leaves below %.1f ps get delay" $target]
+set index 0
+foreach round {1 2 3 4 5} {
+    set added 0
+    dict for {net entry} $means {
+        lassign $entry arrival count
+        if {$arrival >= $target} {
+            continue
+        }
+        set leaf [$block findNet $net]
+        set driver ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            puts "leaf balance: no clock input on [$driver getName] ([[$driver getMaster] getName]) driving $net"
+            continue
+        }
+        set parent [$input getNet]
+        set buffer [odb::dbInst_create $block $balance_buffer clock_delay_$index]
+        set between [odb::dbNet_create $block clock_delay_net_$index]
+        $between setSigType CLOCK
+        incr index
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        $input disconnect
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $between
+        $input connect $between
+        incr added
+    }
+    estimate_parasitics -placement
+    set means [leaf_arrivals]
+    lassign [leaf_spread $means] low median high
+    puts [format "leaf balance: round %d added %d delay buffers, means %.1f to %.1f ps" $round $added $low $high]
+    if {$added == 0} {
+        break
+    }
+}
+detailed_placement
 
 # Hang each memory clock pin on the register tree
 # Each memory clock pin gets a buffer of its own beside the pin, fed from
@@ -65,8 +302,6 @@ set ps_per_um 0.2
 set buffer_delay 45.0
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
-set ::clock_tree_built 1
-read_sdc $flow_sdc
 estimate_parasitics -placement
 
 # Collect the nets of a clock below a net, through buffers only
@@ -219,7 +454,7 @@ foreach entry $hung {
 detailed_placement
 
 # Time with the built tree
-read_sdc $flow_sdc
+read_constraints
 estimate_parasitics -placement
 report_clock_latency -clocks clk_l2
 report_slack tree
@@ -227,7 +462,9 @@ report_slack tree
 # Repair setup and hold at both corners
 # The hold margin covers the few picoseconds by which hold reads worse
 # in the top's flat timing than in the block alone.
-repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
+# The limit on added buffers is raised from 20 to 30 % of the cells, so
+# that a long repair ends with a count to judge rather than RSZ-0060.
+repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -max_buffer_percent 30 -verbose
 
 # Legalize the buffers
 detailed_placement

@@ -9,16 +9,21 @@ set_dont_use $dont_use_cells
 # the trial global route overflows on a few dozen edges without it.
 global_placement -density $place_density -timing_driven
 
-# Stitch the chains by placement. Flops are split into horizontal stripes
-# of equal count, one chain each. A chain runs west along the upper half of
-# its stripe and back east along the lower half, so it starts and ends near
-# its scan pins at the east edge.
+# Stitch the chains by placement and clock
+# Flops are split into horizontal stripes of equal count, one chain each.
+# Within a stripe the flops are grouped by the clock net on their CLK pin,
+# so that a shift link leaves its gated subtree only between two groups and
+# hold repair has few links between subtrees to mend. The chain visits
+# every other group on its way west and the rest on its way back east, so
+# it starts and ends near its scan pins at the east edge.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
-        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set clock [[$inst findITerm CLK] getNet]
+        set clock_name [expr {$clock eq "NULL" ? "none" : [$clock getName]}]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock_name]
     }
 }
 set flops [lsort -integer -index 2 $flops]
@@ -31,16 +36,42 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
     set stripe [lrange $flops $first $last]
-    set middle [expr {[llength $stripe] / 2}]
-    set upper [lsort -integer -decreasing -index 1 [lrange $stripe $middle end]]
-    set lower [lsort -integer -index 1 [lrange $stripe 0 [expr {$middle - 1}]]]
+
+    # Group the stripe's flops by clock net, east to west by mean place
+    set groups [dict create]
+    foreach flop $stripe {
+        dict lappend groups [lindex $flop 3] $flop
+    }
+    set centres {}
+    dict for {clock members} $groups {
+        set sum 0
+        foreach flop $members {
+            incr sum [lindex $flop 1]
+        }
+        lappend centres [list $clock [expr {$sum / [llength $members]}]]
+    }
+    set centres [lsort -integer -decreasing -index 1 $centres]
+
+    # Order the groups west on even places and east on odd ones
+    set westward {}
+    set eastward {}
+    set index 0
+    foreach centre $centres {
+        set members [dict get $groups [lindex $centre 0]]
+        if {$index % 2 == 0} {
+            lappend westward {*}[lsort -integer -decreasing -index 1 $members]
+        } else {
+            set eastward [concat [lsort -integer -index 1 $members] $eastward]
+        }
+        incr index
+    }
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
         [$block findBTerm "scan_in\[$chain\]"] connect $previous
     }
-    foreach flop [concat $upper $lower] {
+    foreach flop [concat $westward $eastward] {
         set inst [lindex $flop 0]
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
@@ -65,7 +96,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         odb::dbNet_destroy $old
     }
-    puts "scan chain $chain: [llength $stripe] flops"
+    puts "scan chain $chain: [llength $stripe] flops in [dict size $groups] clock groups"
 }
 
 # supplies of the buffers that placement added

@@ -40,12 +40,20 @@ if {[info exists ::env(ROUTE_FROM_GRT)]} {
 } else {
     open_stage 4_cts
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_global_routing_layer_adjustment $signal_layers 0.25
+
+    # Reserve tracks by layer
+    # The platform keeps 25 % of every layer. The trial route overflowed by
+    # a few dozen vertical tracks on M3, M5 and M7 at the mouth of a bank
+    # channel, where the bank buses turn into the spine. M2 and M3 carry the
+    # pin access and keep most of the reserve, and M4 to M7 keep 15 %.
+    set_global_routing_layer_adjustment M2 0.30
+    set_global_routing_layer_adjustment M3 0.20
+    set_global_routing_layer_adjustment M4-M7 0.15
     set_dont_use $dont_use_cells
 
     # Route
     pin_access
-    set overflow [route_globally -allow_congestion -verbose \
+    set overflow [route_globally -allow_congestion -verbose -congestion_iterations 30 \
         -congestion_report_file $reports/5_1_congestion.rpt]
     puts "global route: overflow $overflow"
     estimate_parasitics -global_routing
