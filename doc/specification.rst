@@ -132,6 +132,19 @@ one bank cycle. A write with a partial mask reads the row, merges the enabled
 bytes into the SRAM output, and writes the row back in the next cycle. The bank
 is busy in the cycle after it grants a partial write.
 
+Window slots are fixed. A new request goes into the lowest free slot, or,
+when the window is full, into the slot that the grant frees in the same
+cycle. The window's ready to its front end is therefore 1 when the window
+has room or its port is granted in that cycle, and 0 while the logic is in
+reset. It arrives late in the cycle, so the front ends use it only as an
+enable of a few pointer flops.
+
+To keep the loop short, each entry's oldest flag, a per-entry busy flag of
+its bank and each port's expired age limit are registers, and the bank
+compares between entries are made before the late window entry signal. An
+unplaced estimate of the loop at depth 2 was about 640 ps with setup and
+uncertainty, against the budget of 700 ps.
+
 The grant is the point at which a request takes effect. The interface chapter
 lists the outcome of every pair of requests that can meet on one word, one
 bank or one configuration register. The ordering models (see the chapter on
@@ -212,7 +225,9 @@ Yosys ties that pin low.
 
 There are two levels of clock gating. A coarse gate sits at the root of each
 unit's subtree: each walker with its queue and write buffer, each window, each
-bank pair, the AXI4 slave and the port return registers. It closes when its
+bank pair (both controllers and both SRAM clock pins), the AXI4 slave and each
+port return register. A bank pair's gate opens on any valid window entry
+aimed at the pair, an early signal, rather than on the late grant. It closes when its
 unit is idle and its GATE_ENABLE bit allows it, and it is held open while the
 unit is in reset. Fine gates on wide enabled registers are inferred in
 synthesis. The clock trunk, the command inputs, the configuration registers and
@@ -296,8 +311,11 @@ Each bank's request bus (about 155 wires) and return bus (128) run from the
 spine into its channel. The busiest cut is the spine's north edge, crossed by
 row A's four buses and the data of cores 0 and 1: about 1,850 wires against
 about 4,000 vertical tracks on M3, M5 and M7 after the grid. The bank macros
-need 50 ps of hold on every input, so the channels keep room for hold buffers
-(about five on each input, placed by repair).
+need 50 ps of hold on every input. Their clock pins are taken off the clock
+before the tree is built and each is hung on its own buffer, fed from the
+tree net that puts it about 60 ps ahead of the registers that drive the bank,
+so the bank inputs meet their hold without a row of hold buffers in the
+channels. The channels still keep room for repair buffers.
 
 At 7,000 um2 of cells the plan puts about 45 % local density in the spine, 30 %
 in the bands, 45 % in the channels (hold buffers included) and 40 % in the west

@@ -19,9 +19,10 @@ outline and pins.
 
 The base revision's RTL, bench, ordering models and flow through placement
 are in place, and the placed slice meets the clock at the slow corner. It is
-not signed off: the clock tree, routing, the full sign-off run and RTL freeze
-are open, and the outline is provisional until freeze. The figures below come
-from commit c52e4c0 and the runs named in `runs/`.
+not signed off: routing, the full sign-off run and RTL freeze are open, and
+the outline is provisional until freeze. The figures below come from the
+commits and runs named in `runs/` (placement at c52e4c0, clock tree at the
+commit that records run cts-02).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -35,10 +36,11 @@ from commit c52e4c0 and the runs named in `runs/`.
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | `make mutants` |
 | Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | `make coverage` |
 | No control output unknown after reset | none | none | `make xcheck` |
-| Clock skew | at most 80 ps | open: no tree yet | |
-| Hold at SS and FF | no violation | open: not repaired | |
+| Scan shift through every chain | 16 chains | 16 of 16, 9,784 flops | `make scan-shift` on 3_3_gpl |
+| Clock skew, registers only | at most 80 ps | 54.3 ps SS, 48.2 ps FF (placement parasitics) | run cts-02 |
+| Hold at SS and FF after the tree | no violation | +8.5 ps with 5,854 hold buffers (placement parasitics) | run cts-02 |
 | Static IR drop | at most 3 % | open: not run | |
-| Idle power | at most 15 % of the workload's | open: not run | |
+| Idle power (estimate: placed netlist, no tree, TT) | at most 15 % of the workload's | 3.93 % (0.546 of 13.886 mW) | `make idle-power` on 3_5_repair |
 | DRC, LVS, antennas | clean | open: not routed | |
 
 The bank and queue macros have typical-only Liberty views, so every timing
@@ -54,6 +56,8 @@ and power figure that passes through them is an estimate.
 | `make synth`, `make floorplan`, `make place` | Synthesis and the placement stages, each saving a database in `build/l2x_slice/` |
 | `make xcheck` | Four-state reset check of the RTL in Icarus (`make xcheck-selftest` shows it failing on a planted fault) |
 | `make flow-reports` | Utilization, SLVT share, worst paths by group, region densities, a trial global route and the placement picture |
+| `make cts`, `make route`, `make finish`, `make gds`, `make views` | Clock tree, routing, fill, stream and hand-off views |
+| `make scan-shift`, `make idle-power` | Scan shift through every chain, and idle against workload power (each with a `-selftest` target that plants a fault) |
 | `make model` | The Murphi ordering models (outside CI; needs the `rumur` package) |
 
 `build/` is a scratch folder and is never committed. Each stage restarts from
