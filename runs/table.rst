@@ -43,3 +43,25 @@ reached.
      - 44,880
      - 7,346
      - `place_01.rst`
+   * - cts-01
+     - f4cfd28
+     - Clock tree, hold repair stopped (RSZ-0060)
+     - -0.6
+     - \-
+     - -75.9
+     - \-
+     - \-
+     - \-
+     - \-
+     - `cts_01.rst`
+   * - cts-02
+     - this record's commit
+     - Clock tree and repair at both corners
+     - +13.9
+     - 0
+     - +8.5
+     - \-
+     - \-
+     - 44,880
+     - \-
+     - `cts_02.rst`
