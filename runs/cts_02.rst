@@ -2,7 +2,7 @@ cts-02: clock tree with gated leaves balanced, hold met
 =======================================================
 
 The clock-tree stage (``make cts``) on the placement rebuilt with scan chains
-stitched within clock groups, at the commit that adds this record. Both
+stitched within clock groups, with the flow of commit 52447f1. Both
 corners are loaded, with placement parasitics.
 
 Changes from cts-01

@@ -55,7 +55,7 @@ reached.
      - \-
      - `cts_01.rst`
    * - cts-02
-     - this record's commit
+     - 52447f1
      - Clock tree and repair at both corners
      - +13.9
      - 0
