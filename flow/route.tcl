@@ -17,16 +17,28 @@ proc report_slack {stage} {
 }
 
 # Run global route and return its total overflow
-proc route_globally {args} {
+# The overflow comes from the verbose congestion table, or failing that
+# from the congestion report, which the route must write afresh.
+proc route_globally {report args} {
+    file delete $report
     utl::teeStringBegin
-    global_route {*}$args
+    global_route {*}$args -verbose -congestion_report_file $report
     set log [utl::teeStringEnd]
     set overflow ""
     foreach line [split $log "\n"] {
         regexp {^Total\s.*\s(\d+)\s*$} $line match overflow
     }
     if {$overflow eq ""} {
-        error "no overflow total in the global route report"
+        if {![file exists $report]} {
+            error "no overflow total in the global route report and no $report"
+        }
+        set file [open $report]
+        set text [read $file]
+        close $file
+        set overflow 0
+        foreach {match count} [regexp -all -inline {overflow:(\d+)} $text] {
+            incr overflow $count
+        }
     }
     return $overflow
 }
@@ -42,19 +54,20 @@ if {[info exists ::env(ROUTE_FROM_GRT)]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
     # Reserve tracks by layer
-    # The platform keeps 25 % of every layer. The trial route overflowed by
-    # a few dozen vertical tracks on M3, M5 and M7 at the mouth of a bank
-    # channel, where the bank buses turn into the spine. M2 and M3 carry the
-    # pin access and keep most of the reserve, and M4 to M7 keep 15 %.
+    # The platform keeps 25 % of every layer, and the trial route overflowed
+    # at the top of row B's east pair, where both banks' buses turn from the
+    # spine into the channel. With 20 % kept on M3 and 15 % above, the first
+    # two rounds still left some 150 tracks over there, most of them
+    # vertical. M2 and M3 carry the pin access and keep the larger share,
+    # and M4 to M7, which carry none, keep 8 %.
     set_global_routing_layer_adjustment M2 0.30
-    set_global_routing_layer_adjustment M3 0.20
-    set_global_routing_layer_adjustment M4-M7 0.15
+    set_global_routing_layer_adjustment M3 0.15
+    set_global_routing_layer_adjustment M4-M7 0.08
     set_dont_use $dont_use_cells
 
     # Route
     pin_access
-    set overflow [route_globally -allow_congestion -verbose -congestion_iterations 30 \
-        -congestion_report_file $reports/5_1_congestion.rpt]
+    set overflow [route_globally $reports/5_1_congestion.rpt -allow_congestion -congestion_iterations 30]
     puts "global route: overflow $overflow"
     estimate_parasitics -global_routing
     report_slack routed
@@ -87,8 +100,7 @@ if {[info exists ::env(ROUTE_FROM_GRT)]} {
     repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
     global_route -start_incremental
     detailed_placement
-    set overflow [route_globally -end_incremental -allow_congestion \
-        -congestion_report_file $reports/5_1_congestion.rpt]
+    set overflow [route_globally $reports/5_1_congestion.rpt -end_incremental -allow_congestion]
     check_placement -verbose
 
     # Record the figures that decide on detailed routing
@@ -123,8 +135,8 @@ if {[dict get $figures setup_wns] < $setup_floor || [dict get $figures hold_wns]
 }
 
 # Route in detail
-set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -output_drc $reports/5_2_route_drc.rpt -verbose 1]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set route_args [list -output_drc $reports/5_2_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Repair antennas and route the changes

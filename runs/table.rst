@@ -65,3 +65,14 @@ reached.
      - 44,880
      - \-
      - `cts_02.rst`
+   * - grt-01
+     - the commit that adds `grt_01.rst`
+     - Global route and repair
+     - +11.3
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 44,880
+     - \-
+     - `grt_01.rst`
