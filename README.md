@@ -19,7 +19,8 @@ outline and pins.
 
 The base revision's RTL, bench, ordering models and flow through placement
 are in place, and the placed slice meets the clock at the slow corner. It is
-not signed off: routing, the full sign-off run and RTL freeze are open, and
+not signed off: detailed routing, the GDS, the full sign-off run and RTL
+freeze are open, and
 the outline is provisional until freeze. The figures below come from the
 commits and runs named in `runs/` (placement at c52e4c0, clock tree at
 52447f1).
@@ -32,7 +33,8 @@ commits and runs named in `runs/` (placement at c52e4c0, clock tree at
 | Cells, scan netlist at global placement | about 48,000 | 44,880 (WINDOW_DEPTH 2) | runs place-01, synth-depths |
 | Utilization at global placement | 43 % at freeze | 44.3 % (provisional outline) | run place-01 |
 | SLVT share | at most 32 % of cells | 7.2 % | run place-01 |
-| Trial global route overflow | none | 36 (row B east channel mouth) | run place-01 |
+| Global route overflow | none | 0 (trial route at placement: 36) | runs grt-01, place-01 |
+| Setup and hold at global route | no violation | +11.3 ps and +10.0 ps (global-route parasitics) | run grt-01 |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | `make mutants` |
 | Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | `make coverage` |
 | No control output unknown after reset | none | none | `make xcheck` |
