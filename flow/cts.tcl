@@ -78,10 +78,10 @@ read_constraints
 
 # Balance the register tree by leaf
 # The tree builder balances the gated branches against the free ones by
-# its own delay model, and misses by up to 40 ps each way at SS. Each leaf
-# net's registers are timed here, delay buffers upstream of a late subtree
-# are taken out where every leaf below stays inside the window, and early
-# leaves get delay buffers in front of their driver.
+# its own delay model, and its leaves came out spread over about 95 ps at
+# SS. Each leaf net's registers are timed here, delay buffers above a late
+# subtree are taken out where every leaf below stays inside the window,
+# and early leaves get a delay buffer in front of their driver.
 set balance_window 50.0
 set balance_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 

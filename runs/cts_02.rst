@@ -58,6 +58,10 @@ What is open
 ------------
 
 The figures rest on placement parasitics and on the memories' typical-only
-views. The repair covers the func mode, where ``scan_en`` is held at 0; the
-shift mode's hold gets no repair of its own. Global routing follows in the
-route stage.
+views. The constraints are read again after the tree with ``scan_en`` left
+free, as every stage reads them, so the shift links got hold repair too: the
+hold buffers sit in front of 1,884 D pins, 595 SI pins (about the number of
+group boundaries) and 1,364 logic inputs. Standard-cell area grew from 7,648
+to 8,837 um2 in this stage (clock buffers 617, dummy loads 59, delay and
+balance buffers 81, memory clock buffers 4, hold buffers 427). Global
+routing follows in run grt-01.
