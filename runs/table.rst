@@ -76,3 +76,14 @@ reached.
      - 44,880
      - \-
      - `grt_01.rst`
+   * - route-01
+     - the commit that adds `grt_01.rst`
+     - Detailed route from 5_1_grt.odb, first pass 30 % done (13,599 markers so far) when this table was written; not finished in this session
+     - \-
+     - \-
+     - \-
+     - 0
+     - not yet
+     - 44,880
+     - \-
+     - this row
