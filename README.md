@@ -21,8 +21,7 @@ The base revision's RTL, bench, ordering models and flow through placement
 are in place, and the placed slice meets the clock at the slow corner. It is
 not signed off: detailed routing (started from the clean global route, not
 finished), the GDS, the hand-off views, the full sign-off run and RTL freeze
-are open, and
-the outline is provisional until freeze. The figures below come from the
+are open, and the outline is provisional until freeze. The figures below come from the
 commits and runs named in `runs/` (placement at c52e4c0, clock tree at
 52447f1).
 
