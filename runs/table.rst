@@ -78,7 +78,7 @@ reached.
      - `grt_01.rst`
    * - route-01
      - the commit that adds `grt_01.rst`
-     - Detailed route from 5_1_grt.odb, first pass 60 % done after 31 minutes (24,507 markers so far, which later passes repair) when this session ended; not finished
+     - Detailed route from 5_1_grt.odb, first pass 60 % done after 31 minutes (24,507 markers so far, left to the later passes) when this session ended; not finished
      - \-
      - \-
      - \-
