@@ -13,6 +13,7 @@ MODELS := sim/fakeram_256x128.v sim/fakeregfile_64x64.v
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/views.mk
 -include model/model.mk
 
 # The README's test command: function checks (with mutants and coverage) and

@@ -26,7 +26,8 @@ the implementation is derived.
 Revisions
 ---------
 
-The base revision is built from the frozen RTL. The final revision adds weight
+The base revision is built from the frozen RTL, commit 7843cb7 of the
+repository. The final revision adds weight
 multicast as a patch to a copy of that RTL and is laid out again in the same
 outline, with the same pins and macro placement. Both are flat, with one level.
 The one-cycle arbitration loop reaches every bank and every port, so a

@@ -10,14 +10,13 @@ PYTHON_EXE ?= python3
 export FLOW_HOME NUM_CORES
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-VIEWS_DIR := $(FLOW_BUILD)/views
 
 # Route on 8 threads, one route at a time, because a flat route takes about
 # 20 GB at 8 threads
 ROUTE_THREADS ?= 8
 ROUTE_LOCK := flock build/backend/route.lock
 
-.PHONY: cts clock-report clock-report-final route eco finish gds views layout-image
+.PHONY: cts clock-report clock-report-final route eco finish gds layout-image ir-image
 
 # clock tree, then repair at both corners
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -53,10 +52,23 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl
 # repair on the extracted route, and route the changes
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/clock_slew.tcl
+# The router ends the process on a pin without access point (DRT-1231), so
+# the route step runs again, up to three more times, with the wires of the
+# cells named so far taken out.
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/clock_slew.tcl
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) build/backend
 	set -o pipefail; NUM_CORES=$(ROUTE_THREADS) $(ROUTE_LOCK) \
 	    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/eco.log
+	rm -f $(FLOW_REPORTS)/eco_unwire.txt
+	set -o pipefail; for attempt in 1 2 3 4; do \
+	    echo "eco route: attempt $$attempt"; \
+	    if NUM_CORES=$(ROUTE_THREADS) $(ROUTE_LOCK) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	        flow/eco_route.tcl > $(FLOW_LOGS)/eco_route_$$attempt.log 2>&1; then \
+	        tail -n 20 $(FLOW_LOGS)/eco_route_$$attempt.log; exit 0; fi; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/eco_route_$$attempt.log | head -n 1); \
+	    if [ -z "$$pin" ]; then tail -n 20 $(FLOW_LOGS)/eco_route_$$attempt.log; echo "eco route: failed"; exit 1; fi; \
+	    echo "eco route: $$pin had no access point"; echo "$$pin" >> $(FLOW_REPORTS)/eco_unwire.txt; \
+	done; echo "eco route: still failing after 4 attempts"; exit 1
 
 # fill, final database, DEF and netlist
 finish: $(FLOW_BUILD)/6_final.odb
@@ -82,30 +94,21 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
 	    --allow-empty 'fakeram_256x128|fakeregfile_64x64' \
 	    --out $@ 2>&1 | tee $(FLOW_LOGS)/gds.log
 
-# abstract, timing models, parasitics, netlist, constraints and pin order
-views: $(VIEWS_DIR)/l2x_slice_slow.lib $(VIEWS_DIR)/l2x_slice_fast.lib \
-    $(VIEWS_DIR)/l2x_slice.lef $(VIEWS_DIR)/l2x_slice.v $(VIEWS_DIR)/l2x_slice.gds
-
-$(VIEWS_DIR)/l2x_slice_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl
-	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	set -o pipefail; VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$*.log
-
-$(VIEWS_DIR)/l2x_slice.lef: $(FLOW_BUILD)/6_final.odb flow/views.tcl
-	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	set -o pipefail; VIEW_CORNER=none $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views.log
-
-$(VIEWS_DIR)/l2x_slice.v: $(FLOW_BUILD)/6_final.v
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/l2x_slice.gds: $(FLOW_BUILD)/6_final.gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-# layout picture of the final stream, M3 and M4 with the die outline
+# layout picture of the final stream, M5 to M7 over the rows and macros
 layout-image: $(FLOW_REPORTS)/layout.png
 
 $(FLOW_REPORTS)/layout.png: $(FLOW_BUILD)/6_final.gds scripts/layout_image.py
 	@mkdir -p $(FLOW_REPORTS)
 	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	    --layers 30/0,40/0,235/5 --out $@
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	    $(if $(RUN_NAME),--caption "$(RUN_NAME)") --out $@
+
+# static drop map of VDD from the sign-off run's ir check
+SIGNOFF_OUT ?= build/signoff/l2x_slice
+ir-image: $(FLOW_REPORTS)/ir_vdd.png
+
+$(FLOW_REPORTS)/ir_vdd.png: $(SIGNOFF_OUT)/ir/VDD.voltage.csv scripts/ir_map.py
+	@mkdir -p $(FLOW_REPORTS)
+	$(PYTHON_EXE) scripts/ir_map.py $< --def $(SIGNOFF_OUT)/layout/final.def \
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	    $(if $(RUN_NAME),--caption "VDD, $(RUN_NAME)",--caption VDD) --out $@

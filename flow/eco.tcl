@@ -18,7 +18,7 @@ open_stage 5_2_route
 # router markers an ECO route could not clear in the time at hand.
 if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP)} {
     puts "eco: skipped as asked; the route passes through unchanged"
-    save_stage 5_3_eco
+    save_stage 5_3_eco_placed
     exit
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -226,43 +226,5 @@ puts "eco: $changed cells new, moved, resized or removed, $kept held; wires take
 global_connect
 global_route -end_incremental -allow_congestion
 
-# Route the changes
-# ROUTE_PASSES bounds the router's passes here too, as in flow/route.tcl.
-# The access points of cells beside new or moved ones are found again
-# first. A trial of this stage on run route-08's layout stopped in the route
-# with DRT-1231, a pin without access point on a register that the ECO had
-# not changed. Should the router return that error, the wires of the named
-# pin's net are taken out too and the route runs again, at most three times.
-# In a second trial, with pin_access added, the router logged DRT-1231 on
-# the same pin again and did not return, so this retry has not yet served.
-set route_args [list -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
-if {[info exists ::env(ROUTE_PASSES)]} {
-    lappend route_args -droute_end_iter $::env(ROUTE_PASSES) -drc_report_iter_step 1
-    puts "eco detailed route bounded to $::env(ROUTE_PASSES) passes"
-}
-pin_access
-set attempt 0
-while {[catch {detailed_route {*}$route_args} message]} {
-    incr attempt
-    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message match pin_name]} {
-        error "eco: detailed route failed: $message"
-    }
-    set pin [get_pins $pin_name]
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    puts "eco: $pin_name had no access point; wires of [$net getName] taken out, route attempt [expr {$attempt + 1}]"
-}
-puts "eco detailed route: [drt::detailed_route_num_drvs] violations"
-
-# Time the result
-read_extraction 5_3_eco_after
-report_slack eco
-report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}
-report_checks -path_delay min -group_path_count 1 -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-
-save_stage 5_3_eco
+# Save the repaired placement for the route step (flow/eco_route.tcl)
+save_stage 5_3_eco_placed

@@ -139,6 +139,12 @@ if {[info exists ::env(ROUTE_FROM_GRT)]} {
     save_stage 5_1_grt
 }
 
+# GRT_ONLY=1 stops here, to judge a layout change at global route
+if {[info exists ::env(GRT_ONLY)] && $::env(GRT_ONLY)} {
+    puts "global route: $figures; stopping before detailed routing as asked"
+    exit
+}
+
 # Route in detail only from a clean global route that nearly meets timing
 # Setup came out 20 to 45 ps better after detailed routing than at global
 # route on this kit, so a miss of up to 40 ps may still close.

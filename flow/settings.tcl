@@ -32,6 +32,16 @@ set gpl_padding 1
 set dpl_padding 1
 set utilization_target 43.0
 
+# The crossbars' multi-input cells (the return crossbar's OA33x2 and the
+# request crossbar's AO32x1 among them) drew 1.4 to 2.8 router markers each
+# in run route-08, against about 0.8 for an average cell, and the crossbars'
+# nets carry 70 % of the spine's markers. Legalization keeps two sites each
+# side of them, so that their neighbours leave M1 and M2 room to reach their
+# pins.
+set crossbar_masters {AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL OA33x2_ASAP7_75t_L
+    OA222x2_ASAP7_75t_L AO32x1_ASAP7_75t_L AND4x1_ASAP7_75t_L}
+set crossbar_padding 2
+
 # global-route track reserve by layer
 # M2 and M3 carry the cells' pin access and keep the larger share. M4 to M7
 # carry none and keep nothing: with 8 % kept there, run route-04 overflowed
@@ -41,13 +51,16 @@ set grt_adjustments {M2 0.30 M3 0.15 M4-M7 0.0}
 
 # pitch of the core grid's M5 and M6 straps (um)
 # Each M5 strap takes every second row's M2 rail up through a stack of
-# vias with pads on M3 and M4.
-set strap_pitch 5.4
+# vias with pads on M3 and M4, and a third of run route-08's M3 markers lay
+# over those stacks. At 10.8 um the first detailed pass left 15.6 % fewer
+# markers (run route-09), and the static drop rose from 1.76 % to 2.60 % of
+# VDD against the limit of 3 %.
+set strap_pitch 10.8
 
 # Layout trials set these from the environment. A committed run uses the
 # values above.
 foreach {name variable} {PLACE_DENSITY place_density GPL_ROUTABILITY gpl_routability GPL_PADDING gpl_padding
-    DPL_PADDING dpl_padding GRT_ADJUSTMENTS grt_adjustments STRAP_PITCH strap_pitch} {
+    DPL_PADDING dpl_padding CROSSBAR_PADDING crossbar_padding GRT_ADJUSTMENTS grt_adjustments STRAP_PITCH strap_pitch} {
     if {[info exists ::env($name)]} {
         set $variable $::env($name)
         puts "setting $variable = $::env($name) from the environment"

@@ -29,6 +29,7 @@ proc open_stage {name} {
     global build_dir
     read_db $build_dir/$name.odb
     set_placement_padding -global -left $::dpl_padding -right $::dpl_padding
+    set_placement_padding -masters $::crossbar_masters -left $::crossbar_padding -right $::crossbar_padding
     read_sdc $::flow_sdc
     source $::platform_dir/setRC.tcl
 

@@ -2,7 +2,7 @@ full-01: the frozen outline, synthesis to GDS
 =============================================
 
 The first run of every stage in one go, from synthesis to the stream and the
-hand-off views, on the frozen RTL (tag ``rtl-freeze-base``) and the frozen
+hand-off views, on the frozen RTL (commit 7843cb7) and the frozen
 outline (die 122.58 x 245.16 um, core 120.42 x 243.0 um). Flow settings are
 those of runs cts-02 and grt-01, on 8 threads (``make route``, then
 ``make finish gds views``).

@@ -136,8 +136,8 @@ drc           fail    19 rule classes that stock blocks do not break, on 65 of 3
                       break too are not judged
 ============  ======  ==============================================================
 
-The drop map of VDD (``scripts/ir_map.py`` on the ir check's voltage table)
-is ``doc/images/ir_vdd.png``. The worst point, 9.64 mV, lies at core 3's
+The drop map of VDD was drawn by ``scripts/ir_map.py`` from the ir check's
+voltage table (the picture now in the README is a later run's). The worst point, 9.64 mV, lies at core 3's
 queue macro in the west strip.
 
 The routing, DRC and LVS misses are the router's unfinished markers. The

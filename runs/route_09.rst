@@ -38,7 +38,14 @@ spread evenly across the pitch.
 
 Judgement: the change helps and keeps its place in the next run, but the
 first pass still leaves about 42,000 markers, most of them the cells' pin
-access on M2, so it is not what makes the route converge. The static drop
-with the wider strap pitch was not checked (no sign-off on this trial); it
-must stay under 3 %. The committed settings keep 5.4 um and 30 % on M2 until
-a run with both changes passes the drop check and routes further.
+access on M2, so it is not what makes the route converge. The committed
+settings kept 5.4 um and 30 % on M2 until the static drop was checked.
+
+Static drop at 10.8 um, checked afterwards with ``signoff run
+signoff/l2x_slice.toml --only ir -D layout=DIR`` on this trial's routed
+database after a ``global_connect`` of the cells added by the tree and
+repair (the trial's database predates the finish stage, which makes that
+connection): 2.60 % of VDD (18.2 mV) and 2.48 % of VSS, both worst at core 1's queue
+macro in the west strip, against 1.76 % and 1.34 % for route-08's grid at
+5.4 um and the limit of 3 %. The drop is an estimate, because the banks' and
+queues' power comes from their typical views.

@@ -186,3 +186,14 @@ reached.
      - 44,881
      - \-
      - `route_09.rst`
+   * - spine-01
+     - the commit that adds ``spine_01.rst``
+     - Study of route-08's first-pass markers by region, master and net class, and of the spine's cut capacity; no run
+     - \-
+     - \-
+     - \-
+     - \-
+     - 41,562 of 50,264 (report cap)
+     - 44,881
+     - \-
+     - `spine_01.rst`

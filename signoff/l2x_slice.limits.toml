@@ -65,3 +65,15 @@ min = 3.5
 [[goal]]
 figure = "bench_max_unloaded_read_latency_cycles"
 max = 6
+
+# outline frozen with the base netlist at 43 % utilization: upright 2:1 die, 122.58 x 245.16 um
+[[goal]]
+figure = "die_area_um2"
+min = 30040
+max = 30060
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.99
+max = 2.01

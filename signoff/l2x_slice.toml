@@ -3,10 +3,13 @@ include = ["signoff/l2x_slice.limits.toml", "signoff/l2x_slice_power.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/l2x_slice"
+
 [files]
-synth = "build/l2x_slice/1_synth.v"
-odb = "build/l2x_slice/6_final.odb"
-gds = "build/l2x_slice/6_final.gds"
+synth = "$layout/1_synth.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # bank SRAM: the kit's LEF and Liberty, the project's model (the kit's ORs writes)
 [[macro]]

@@ -17,9 +17,8 @@ outline and pins.
 
 ## Status
 
-RTL freeze of the base revision is declared at tag `rtl-freeze-base`
-(commit 7843cb7). After freeze an RTL change needs a reason from a report, a
-review or a failing test. The outline is frozen at an upright 2:1 die of
+RTL freeze of the base revision is at commit 7843cb7. After freeze an RTL
+change needs a reason from a report, a review or a failing test. The outline is frozen at an upright 2:1 die of
 122.58 x 245.16 um (30,051.7 um2), with a core of 120.42 x 243.0 um that
 gives 42.9 % utilization at global placement.
 
