@@ -70,9 +70,183 @@ foreach inst [$block getInsts] {
 puts "clock gates sized up: $resized"
 
 # Build the tree
+# A buffer every 40 um on the tree's branches keeps the long register-tree
+# branches from loading one level buffer with 190 um of wire (leaf_11 took
+# 160.7 ps at SS in route-08), and took the leaves' median from 451 to
+# 433 ps at SS in run cts-03.
 repair_clock_inverters
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
-    -sink_clustering_enable -balance_levels -obstruction_aware -repair_clock_nets
+    -sink_clustering_enable -distance_between_buffers 40 -repair_clock_nets
+
+# Split leaf nets that reach far registers
+# Below 200 sinks the tree builder clusters nothing and cuts a gated net's
+# sink box into equal regions, so a region with a few outlying registers
+# gets one leaf buffer and a wire of up to 130 um (132 ps of clock slew in
+# route-08). Every leaf net with a load further than clock_reach from its
+# driver has its loads bisected at the widest gap until each group spans
+# at most clock_span, and each group away from the driver gets its own
+# copy of the driver, placed at the group and fed from the driver's input.
+set clock_reach 45.0
+set clock_span 45.0
+
+# Return groups of {iterm x y} whose box half-perimeter is within span
+proc group_loads {loads span} {
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || $width + $height <= $span} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    return [concat [group_loads [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+        [group_loads [lrange $sorted $cut end] $span]]
+}
+
+# Split one clock net by place and return the copies added and drivers moved
+proc split_net {net reach span} {
+    global split_index
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+        return {0 0}
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+        return {0 0}
+    }
+    lassign [$driver getAvgXY] found x y
+    set driver_x [expr {double($x) / $dbu}]
+    set driver_y [expr {double($y) / $dbu}]
+    set furthest 0.0
+    foreach load $loads {
+        set furthest [expr {max($furthest, abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y))}]
+    }
+    if {$furthest <= $reach} {
+        return {0 0}
+    }
+
+    # Place each group at its load nearest the group's mean, since the mean
+    # can fall on a macro
+    set groups [group_loads $loads $span]
+    set places {}
+    set nearest 0
+    set nearest_distance 1e9
+    foreach group $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+            set sum_x [expr {$sum_x + [lindex $load 1]}]
+            set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        set mean_x [expr {$sum_x / [llength $group]}]
+        set mean_y [expr {$sum_y / [llength $group]}]
+        set place ""
+        set closest 1e9
+        foreach load $group {
+            set distance [expr {abs([lindex $load 1] - $mean_x) + abs([lindex $load 2] - $mean_y)}]
+            if {$distance < $closest} {
+                set closest $distance
+                set place [lrange $load 1 2]
+            }
+        }
+        set distance [expr {abs([lindex $place 0] - $driver_x) + abs([lindex $place 1] - $driver_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest [llength $places]
+            set nearest_distance $distance
+        }
+        lappend places $place
+    }
+
+    # Move the driver to its own group when even that lies far away
+    set moved 0
+    if {$nearest_distance > $span / 2} {
+        set place [lindex $places $nearest]
+        $inst setLocation [expr {round([lindex $place 0] * $dbu) - [$master getWidth] / 2}] \
+            [expr {round([lindex $place 1] * $dbu) - [$master getHeight] / 2}]
+        set moved 1
+    }
+
+    # Give every other group a copy of the driver halfway to it, so that
+    # the wire is split between the two levels
+    set parent [[$inst findITerm A] getNet]
+    set added 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {$index == $nearest} {
+            continue
+        }
+        set place [lindex $places $index]
+        set place [list [expr {($driver_x + [lindex $place 0]) / 2}] [expr {($driver_y + [lindex $place 1]) / 2}]]
+        set buffer [odb::dbInst_create $block $master clkbuf_split_$split_index]
+        set output [odb::dbNet_create $block clknet_split_$split_index]
+        incr split_index
+        $output setSigType CLOCK
+        $buffer setLocation [expr {round([lindex $place 0] * $dbu) - [$master getWidth] / 2}] \
+            [expr {round([lindex $place 1] * $dbu) - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $output
+        foreach load [lindex $groups $index] {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr added
+    }
+    return [list $added $moved]
+}
+
+set block [ord::get_db_block]
+set split_index 0
+foreach round {1 2} {
+    set added 0
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                incr registers
+            }
+        }
+        if {$registers > 0} {
+            lassign [split_net $net $clock_reach $clock_span] net_added net_moved
+            incr added $net_added
+            incr moved $net_moved
+        }
+    }
+    puts [format "leaf split: round %d, %d driver copies added, %d drivers moved" $round $added $moved]
+    if {$added == 0 && $moved == 0} {
+        break
+    }
+}
 detailed_placement
 read_constraints
 
@@ -237,18 +411,134 @@ foreach round {1 2 3 4 5 6} {
     }
 }
 
-# Delay early leaves in front of their driver
 set target [expr {$high - $balance_window}]
-puts [format "leaf balance: leaves below %.1f ps get delay" $target]
+
+# Hold input registers early in the window
+# An input's hold budget starts at the mean clock arrival and shares no
+# clock path with its capture register, so the capture loses 10 % of its
+# latency to OCV (about 45 ps at SS). In run cts-03's base, 1,890 of the
+# 3,024 hold endpoints at FF were such registers. Their leaves are lifted
+# only to port_window below the latest leaf instead of balance_window.
+# Port registers stay within 40 and 47 ps of the mean at SS and FF, under
+# the 58.8 ps (5 % of the period) that sign-off allows.
+set port_window 70.0
+set port_target [expr {$high - $port_window}]
+set inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk_l2 scan_en}} {
+        lappend inputs $port
+    }
+}
+set port_leaves [dict create]
+foreach cell [get_fanout -from $inputs -flat -endpoints_only -only_cells] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set port_leaves [[sta::sta_to_db_net $net] getName] 1
+        }
+    }
+}
+puts [format "port balance: %d leaves with input registers are lifted to %.1f ps" [dict size $port_leaves] $port_target]
+
+# Return the arrival a leaf is lifted to
+proc leaf_target {net} {
+    if {[dict exists $::port_leaves $net]} {
+        return $::port_target
+    }
+    return $::target
+}
+
+# Delay early gated subtrees at their gate
+# The tree builder balances each gated subtree within itself, so a gate
+# whose leaves are all early is delayed once behind its output, where the
+# delay is common to every register of the gate. One delay buffer per leaf
+# put 956 buffers under 112 gates in run cts-03's base, and under 92 of
+# them every leaf had its own, which no scan or data path between
+# neighbouring leaves shares.
+puts [format "gate balance: subtrees below %.1f ps get delay" $target]
+set gate_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach round {1 2 3 4 5 6} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set leaves [leaves_below $output $means]
+        if {[llength $leaves] > 0} {
+            lappend gates [list [llength $leaves] $inst $output $leaves]
+        }
+    }
+
+    # Delay the largest early subtrees first, and nothing inside one twice
+    set touched [dict create]
+    set added 0
+    foreach entry [lsort -integer -decreasing -index 0 $gates] {
+        lassign $entry count inst output leaves
+        set free 1
+        foreach leaf $leaves {
+            if {[lindex [dict get $means $leaf] 0] >= [leaf_target $leaf] || [dict exists $touched $leaf]} {
+                set free 0
+            }
+        }
+        if {!$free} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $gate_buffer gate_delay_$index]
+        set between [odb::dbNet_create $block gate_delay_net_$index]
+        incr index
+        $between setSigType CLOCK
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $between
+            }
+        }
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm Y] connect $between
+        foreach leaf $leaves {
+            dict set touched $leaf 1
+        }
+        incr added
+    }
+    estimate_parasitics -placement
+    set means [leaf_arrivals]
+    lassign [leaf_spread $means] low median high_now
+    puts [format "gate balance: round %d added %d delay buffers, means %.1f to %.1f ps" $round $added $low $high_now]
+    if {$added == 0} {
+        break
+    }
+}
+
+# Delay early leaves in front of their driver
+puts [format "leaf balance: leaves below %.1f ps (input leaves %.1f ps) get delay" $target $port_target]
 set index 0
 foreach round {1 2 3 4 5} {
     set added 0
     dict for {net entry} $means {
         lassign $entry arrival count
-        if {$arrival >= $target} {
+        if {$arrival >= [leaf_target $net]} {
             continue
         }
         set leaf [$block findNet $net]
+
+        # Skip a leaf whose net also feeds later leaves, which the delay
+        # would push past the window's top
+        set late 0
+        foreach below [leaves_below $leaf $means] {
+            if {[lindex [dict get $means $below] 0] >= [leaf_target $below]} {
+                set late 1
+            }
+        }
+        if {$late} {
+            continue
+        }
         set driver ""
         foreach iterm [$leaf getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -454,13 +744,14 @@ foreach entry $hung {
 detailed_placement
 
 # Size up the drivers of slow leaves
-# The specification holds clock slew at the registers to 60 ps at TT. Run
-# route-03 read 134 register clock pins over it. A leaf whose worst
-# register reads more than 75 ps at SS here, with placement parasitics, has
-# its driver sized up one step, at most three times. SS slews run about 1.4
-# times TT's on this kit, so 75 ps leaves about 10 ps for the routed wires.
+# The specification holds clock slew at the registers to 60 ps at TT. On a
+# leaf whose wire sets the slew, TT reads about the same as SS (137.5 and
+# 138.6 ps on the same pin in run cts-03's base), so the limit is taken
+# at SS with 5 ps left for the routed wires. A slow leaf's driver is sized
+# up one step a round, and a leaf that is still slow at the largest size is
+# split by place again at half the span.
 source flow/clock_slew.tcl
-set leaf_slew_limit 75.0
+set leaf_slew_limit 55.0
 set size_steps {
     BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
@@ -475,32 +766,34 @@ proc next_size {master} {
     }
     return ""
 }
-foreach round {1 2 3} {
+foreach round {1 2 3 4} {
     estimate_parasitics -placement
     lassign [register_clock_slews $leaf_slew_limit] worst slow_nets
-    set slow_drivers [dict create]
-    foreach name [dict keys $slow_nets] {
-        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
-        if {$driver ne ""} {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-            dict set slow_drivers [$inst getName] $inst
-        }
-    }
     set resized 0
-    dict for {name inst} $slow_drivers {
+    set split 0
+    foreach name [dict keys $slow_nets] {
+        set net [sta::sta_to_db_net [get_nets $name]]
+        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         set bigger [next_size [[$inst getMaster] getName]]
         if {$bigger ne ""} {
             $inst swapMaster [[ord::get_db] findMaster $bigger]
             incr resized
+        } elseif {[tcl::mathop::+ {*}[split_net $net 0.0 [expr {$clock_span / 2}]]] > 0} {
+            incr split
         } else {
             puts "leaf slew: no larger size for $name ([[$inst getMaster] getName])"
         }
     }
-    puts [format "leaf slew: round %d, worst register clock slew %.1f ps, %d drivers over %.0f ps, %d sized up" \
-        $round $worst [dict size $slow_drivers] $leaf_slew_limit $resized]
-    if {$resized == 0} {
+    puts [format "leaf slew: round %d, worst register clock slew %.1f ps, %d nets over %.0f ps, %d drivers sized up, %d nets split" \
+        $round $worst [dict size $slow_nets] $leaf_slew_limit $resized $split]
+    if {$resized + $split == 0} {
         break
     }
+    detailed_placement
 }
 detailed_placement
 
