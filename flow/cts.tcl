@@ -58,8 +58,9 @@ puts "detached [llength $macro_clocks] memory clock pins"
 
 # Size up the inferred clock gates
 # Synthesis maps the fine gates to ICGx1, which takes about 60 ps at SS to
-# drive the root buffer of its subtree. ICGx2 takes about 35.
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+# drive the root buffer of its subtree. ICGx2 takes about 35, and its SLVT
+# flavour matches the tree's buffers.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set resized 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
@@ -70,22 +71,28 @@ foreach inst [$block getInsts] {
 puts "clock gates sized up: $resized"
 
 # Build the tree
-# A buffer every 40 um on the tree's branches keeps the long register-tree
-# branches from loading one level buffer with 190 um of wire (leaf_11 took
-# 160.7 ps at SS in route-08), and took the leaves' median from 451 to
-# 433 ps at SS in run cts-03.
+# Hold at the input registers loses 10 % of the clock latency to OCV, so
+# the tree is built for speed. A buffer every 40 um of branch took the
+# leaves' median at SS from 451 to 433 ps in run cts-03, and SLVT buffers
+# and gates from 432 to 380 ps.
 repair_clock_inverters
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL \
     -sink_clustering_enable -distance_between_buffers 40 -repair_clock_nets
 
-# Split leaf nets that reach far registers
+# Split clock nets that reach far loads
 # Below 200 sinks the tree builder clusters nothing and cuts a gated net's
 # sink box into equal regions, so a region with a few outlying registers
 # gets one leaf buffer and a wire of up to 130 um (132 ps of clock slew in
-# route-08). Every leaf net with a load further than clock_reach from its
-# driver has its loads bisected at the widest gap until each group spans
-# at most clock_span, and each group away from the driver gets its own
-# copy of the driver, placed at the group and fed from the driver's input.
+# route-08). Above it, the register tree's 24 clusters got one level, and
+# clkbuf_1_0_0_clk_l2_regs drove 14 leaf buffers over 188 um of wire: on
+# route-08 at SS its far end, clkbuf_leaf_11_clk_l2_regs/A, arrived 102 ps
+# after the driver with 304 ps of slew, and that leaf took the spine's
+# reset register another 67 um away. Every net with registers or more than
+# four loads, and a load further than clock_reach from its driver, has its
+# loads bisected at the widest gap until each group spans at most
+# clock_span. Each group away from the driver gets a copy of the driver
+# halfway to it, fed from the driver's input, so that the wire is shared
+# between the two levels.
 set clock_reach 45.0
 set clock_span 45.0
 
@@ -118,7 +125,8 @@ proc group_loads {loads span} {
 }
 
 # Split one clock net by place and return the copies added and drivers moved
-proc split_net {net reach span} {
+# A copy goes the given fraction of the way from the driver to its group.
+proc split_net {net reach span fraction} {
     global split_index
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -192,8 +200,7 @@ proc split_net {net reach span} {
         set moved 1
     }
 
-    # Give every other group a copy of the driver halfway to it, so that
-    # the wire is split between the two levels
+    # Give every other group a copy of the driver
     set parent [[$inst findITerm A] getNet]
     set added 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
@@ -201,7 +208,8 @@ proc split_net {net reach span} {
             continue
         }
         set place [lindex $places $index]
-        set place [list [expr {($driver_x + [lindex $place 0]) / 2}] [expr {($driver_y + [lindex $place 1]) / 2}]]
+        set place [list [expr {$driver_x + $fraction * ([lindex $place 0] - $driver_x)}] \
+            [expr {$driver_y + $fraction * ([lindex $place 1] - $driver_y)}]]
         set buffer [odb::dbInst_create $block $master clkbuf_split_$split_index]
         set output [odb::dbNet_create $block clknet_split_$split_index]
         incr split_index
@@ -231,13 +239,17 @@ foreach round {1 2} {
             continue
         }
         set registers 0
+        set loads 0
         foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-                incr registers
+            if {![$iterm isOutputSignal]} {
+                incr loads
+                if {[[[$iterm getInst] getMaster] isSequential]} {
+                    incr registers
+                }
             }
         }
-        if {$registers > 0} {
-            lassign [split_net $net $clock_reach $clock_span] net_added net_moved
+        if {$registers > 0 || $loads > 4} {
+            lassign [split_net $net $clock_reach $clock_span 0.5] net_added net_moved
             incr added $net_added
             incr moved $net_moved
         }
@@ -416,12 +428,12 @@ set target [expr {$high - $balance_window}]
 # Hold input registers early in the window
 # An input's hold budget starts at the mean clock arrival and shares no
 # clock path with its capture register, so the capture loses 10 % of its
-# latency to OCV (about 45 ps at SS). In run cts-03's base, 1,890 of the
+# latency to OCV (about 45 ps at SS). In run cts-03's base, 1,897 of the
 # 3,024 hold endpoints at FF were such registers. Their leaves are lifted
 # only to port_window below the latest leaf instead of balance_window.
-# Port registers stay within 40 and 47 ps of the mean at SS and FF, under
-# the 58.8 ps (5 % of the period) that sign-off allows.
-set port_window 70.0
+# Port registers must stay within 58.8 ps (5 % of the period) of the mean,
+# which scripts/clock_report.tcl reports.
+set port_window 75.0
 set port_target [expr {$high - $port_window}]
 set inputs {}
 foreach port [get_ports -filter "direction == input"] {
@@ -753,10 +765,10 @@ detailed_placement
 source flow/clock_slew.tcl
 set leaf_slew_limit 55.0
 set size_steps {
-    BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+    BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+    BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 }
-set gate_steps {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gate_steps {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 proc next_size {master} {
     foreach steps [list $::size_steps $::gate_steps] {
         set index [lsearch -exact $steps $master]
@@ -767,7 +779,9 @@ proc next_size {master} {
     return ""
 }
 foreach round {1 2 3 4} {
+    # Time every net again, or split nets read their old slews next round
     estimate_parasitics -placement
+    sta::delays_invalid
     lassign [register_clock_slews $leaf_slew_limit] worst slow_nets
     set resized 0
     set split 0
@@ -782,7 +796,7 @@ foreach round {1 2 3 4} {
         if {$bigger ne ""} {
             $inst swapMaster [[ord::get_db] findMaster $bigger]
             incr resized
-        } elseif {[tcl::mathop::+ {*}[split_net $net 0.0 [expr {$clock_span / 2}]]] > 0} {
+        } elseif {[tcl::mathop::+ {*}[split_net $net 0.0 [expr {$clock_span / 2}] 1.0]] > 0} {
             incr split
         } else {
             puts "leaf slew: no larger size for $name ([[$inst getMaster] getName])"
