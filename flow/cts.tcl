@@ -432,8 +432,9 @@ set target [expr {$high - $balance_window}]
 # 3,024 hold endpoints at FF were such registers. Their leaves are lifted
 # only to port_window below the latest leaf instead of balance_window.
 # Port registers must stay within 58.8 ps (5 % of the period) of the mean,
-# which scripts/clock_report.tcl reports.
-set port_window 75.0
+# which scripts/clock_report.tcl reports. A window of 75 ps cut another
+# 500 hold buffers in run cts-03 but left 5 ps of the 80 ps skew limit.
+set port_window 70.0
 set port_target [expr {$high - $port_window}]
 set inputs {}
 foreach port [get_ports -filter "direction == input"] {
