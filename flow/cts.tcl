@@ -82,12 +82,12 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_
 # Split clock nets that reach far loads
 # Below 200 sinks the tree builder clusters nothing and cuts a gated net's
 # sink box into equal regions, so a region with a few outlying registers
-# gets one leaf buffer and a wire of up to 130 um (132 ps of clock slew in
-# route-08). Above it, the register tree's 24 clusters got one level, and
+# gets one leaf buffer and a wire of up to 130 um (138.6 ps of clock slew
+# at SS in run cts-03's base). Above it, the register tree's 24 clusters got one level, and
 # clkbuf_1_0_0_clk_l2_regs drove 14 leaf buffers over 188 um of wire: on
 # route-08 at SS its far end, clkbuf_leaf_11_clk_l2_regs/A, arrived 102 ps
 # after the driver with 304 ps of slew, and that leaf took the spine's
-# reset register another 67 um away. Every net with registers or more than
+# reset register another 78 um away. Every net with registers or more than
 # four loads, and a load further than clock_reach from its driver, has its
 # loads bisected at the widest gap until each group spans at most
 # clock_span. Each group away from the driver gets a copy of the driver
@@ -432,8 +432,8 @@ set target [expr {$high - $balance_window}]
 # 3,024 hold endpoints at FF were such registers. Their leaves are lifted
 # only to port_window below the latest leaf instead of balance_window.
 # Port registers must stay within 58.8 ps (5 % of the period) of the mean,
-# which scripts/clock_report.tcl reports. A window of 75 ps cut another
-# 500 hold buffers in run cts-03 but left 5 ps of the 80 ps skew limit.
+# which scripts/clock_report.tcl reports. A window of 75 ps gave no fewer
+# hold buffers in run cts-03 and left 4.8 ps of the 80 ps skew limit.
 set port_window 70.0
 set port_target [expr {$high - $port_window}]
 set inputs {}
@@ -765,24 +765,27 @@ detailed_placement
 # split by place again at half the span.
 source flow/clock_slew.tcl
 set leaf_slew_limit 55.0
-set size_steps {
-    BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
-    BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-}
-set gate_steps {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set size_steps {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
+# Return the next size up in the master's own flavour, or nothing
 proc next_size {master} {
+    if {![regexp {^([^_]+)_(ASAP7_75t_.+)$} $master -> size flavour]} {
+        return ""
+    }
     foreach steps [list $::size_steps $::gate_steps] {
-        set index [lsearch -exact $steps $master]
+        set index [lsearch -exact $steps $size]
         if {$index >= 0 && $index < [llength $steps] - 1} {
-            return [lindex $steps [expr {$index + 1}]]
+            return [lindex $steps [expr {$index + 1}]]_$flavour
         }
     }
     return ""
 }
 foreach round {1 2 3 4} {
-    # Time every net again, or split nets read their old slews next round
+    # Read the constraints again, or nets split in the round before still
+    # read 80.6 ps here where a new session reads 15 ps
+    read_constraints
     estimate_parasitics -placement
-    sta::delays_invalid
     lassign [register_clock_slews $leaf_slew_limit] worst slow_nets
     set resized 0
     set split 0
