@@ -165,6 +165,8 @@ All in ``flow/cts.tcl``, with one change in ``flow/clock_slew.tcl``:
 - The leaf sizing limit is 55 ps at SS. A leaf still over it at the largest
   size is split again at half the span, and the memories' clock pins are
   left out of the count, as in sign-off's count of register clock pins.
+  Each round reads the constraints again: without that, nets split in the
+  round before still read 80.6 ps where a new session reads 15 ps.
 
 Results
 -------
@@ -186,7 +188,7 @@ Base       LVT    no     none                                 no     50 ps   6,2
 6          LVT    yes    leaves, halfway                      yes    70 ps   5,857
 7          SLVT   yes    leaves, halfway                      yes    70 ps   5,511
 8          SLVT   yes    leaves and fanout nets, halfway      yes    75 ps   4,987
-Committed  SLVT   yes    leaves and fanout nets, halfway      yes    70 ps   4,929
+Committed  SLVT   yes    leaves and fanout nets, halfway      yes    70 ps   4,930
 =========  =====  =====  ===================================  =====  ======  ============
 
 Base against the committed stage:
@@ -195,21 +197,21 @@ Base against the committed stage:
 Figure                                             Base                  Committed
 =================================================  ====================  ====================
 Hold endpoints at repair (RSZ-0046)                3,021                 2,805
-Hold buffers (RSZ-0032)                            6,252                 4,929
+Hold buffers (RSZ-0032)                            6,252                 4,930
 Leaf means before balance, median and max, SS      449.2 and 508.1 ps    379.9 and 433.8 ps
 Delay buffers added by the balance                 956 at leaves         71 at gates, 419 at leaves
 Insertion at SS, min, mean and max                 446 / 472 / 522 ps    364 / 395 / 434 ps
 Insertion at FF, min, mean and max                 275 / 291 / 354 ps    242 / 261 / 305 ps
 Skew at SS and FF (limit 80 ps)                    75.2 and 78.8 ps      70.0 and 62.3 ps
 Port registers from the mean, SS and FF            49.3 and 62.9 ps      39.2 and 43.4 ps
-Worst register clock slew, TT and SS               137.5 and 138.6 ps    44.9 and 47.7 ps
+Worst register clock slew, TT and SS               137.5 and 138.6 ps    53.2 and 55.0 ps
 Register clock pins over 60 ps at TT               64                    0
 Leaf nets with a register over 60 um away          21                    1 (60.7 um)
 Setup and hold WNS before repair                   -94.2 and -81.1 ps    -70.0 and -59.9 ps
-Hold TNS before repair                             -64,108 ps            -36,964 ps
+Hold TNS before repair                             -64,108 ps            -36,967 ps
 Setup and hold WNS after the stage                 +4.8 and +9.7 ps      +12.4 and +10.0 ps
-Standard-cell area after the stage                 21,041 um2            20,908 um2
-SLVT share (limit 32 %)                            6.60 %                10.26 %
+Standard-cell area after the stage                 21,041 um2            20,907 um2
+SLVT share (limit 32 %)                            6.60 %                10.25 %
 =================================================  ====================  ====================
 
 Skew, insertion and port registers are from ``scripts/clock_report.tcl``
@@ -219,7 +221,9 @@ The reset registers each have a leaf of their own now:
 ``u_reset_spine.logic_rst_n_q`` hangs on ``clkbuf_split_1``, 32 um away,
 below copies of the register tree's buffers at the same depth as before.
 
-After the change, the same decomposition on the database before repair:
+After the change, the same decomposition on the database before repair.
+It was taken one commit earlier, whose stage differs only in the leaf
+sizing loop (4,929 hold buffers, hold TNS before repair -36,964 ps):
 
 =========================  =====  =========  ====  ========  ========  ==========
 Path                       Ends   Shortfall  Skew  OCV tree  OCV data  Short data
