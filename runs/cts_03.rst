@@ -221,9 +221,7 @@ The reset registers each have a leaf of their own now:
 ``u_reset_spine.logic_rst_n_q`` hangs on ``clkbuf_split_1``, 32 um away,
 below copies of the register tree's buffers at the same depth as before.
 
-After the change, the same decomposition on the database before repair.
-It was taken one commit earlier, whose stage differs only in the leaf
-sizing loop (4,929 hold buffers, hold TNS before repair -36,964 ps):
+After the change, the same decomposition on the database before repair:
 
 =========================  =====  =========  ====  ========  ========  ==========
 Path                       Ends   Shortfall  Skew  OCV tree  OCV data  Short data
@@ -233,13 +231,13 @@ Registers split at root    401    8.6        13.6  20.5      2.5       -28.0
 Registers split in a tree  506    3.8        16.4  6.8       2.3       -21.7
 Registers split at a gate  17     9.7        10.1  12.5      2.2       -15.1
 From an input, SS          1,207  13.6       -5.8  37.2      2.1       -19.8
-Registers split at root    59     13.2       27.3  31.0      3.6       -48.7
+Registers split at root    59     13.3       27.2  31.0      3.6       -48.6
 Registers split in a tree  8      4.5        34.0  16.1      3.7       -49.2
 Registers split at a gate  5      6.9        37.3  18.2      3.9       -52.5
 =========================  =====  =========  ====  ========  ========  ==========
 
-The summed shortfall fell from 88,350 to 51,015 ps at FF and from 83,172
-to 17,261 ps at SS, and the worst slack before repair from -78.2 to
+The summed shortfall fell from 88,350 to 51,017 ps at FF and from 83,172
+to 17,266 ps at SS, and the worst slack before repair from -78.2 to
 -55.2 ps at FF and from -80.8 to -40.9 ps at SS. The inputs still make
 two thirds of the endpoints at FF, now short by the OCV on the tree alone.
 The worst endpoints are now the scan and data inputs of the latest
