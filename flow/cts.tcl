@@ -83,11 +83,12 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_
 # Below 200 sinks the tree builder clusters nothing and cuts a gated net's
 # sink box into equal regions, so a region with a few outlying registers
 # gets one leaf buffer and a wire of up to 130 um (138.6 ps of clock slew
-# at SS in run cts-03's base). Above it, the register tree's 24 clusters got one level, and
-# clkbuf_1_0_0_clk_l2_regs drove 14 leaf buffers over 188 um of wire: on
-# route-08 at SS its far end, clkbuf_leaf_11_clk_l2_regs/A, arrived 102 ps
-# after the driver with 304 ps of slew, and that leaf took the spine's
-# reset register another 78 um away. Every net with registers or more than
+# at SS in run cts-03's base). Above it, the register tree's 24 clusters
+# got one level, and clkbuf_1_0_0_clk_l2_regs drove 14 leaf buffers over
+# 188 um of wire: on route-08 at SS its far end,
+# clkbuf_leaf_11_clk_l2_regs/A, arrived 102 ps after the driver with
+# 304 ps of slew, and that leaf took the spine's reset register another
+# 78 um away. Every net with registers or more than
 # four loads, and a load further than clock_reach from its driver, has its
 # loads bisected at the widest gap until each group spans at most
 # clock_span. Each group away from the driver gets a copy of the driver
