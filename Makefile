@@ -15,11 +15,13 @@ MODELS := sim/fakeram_256x128.v sim/fakeregfile_64x64.v
 -include flow/backend.mk
 -include flow/views.mk
 -include model/model.mk
+-include flow/multicast.mk
 
 # The README's test command: function checks (with mutants and coverage) and
 # the four-state reset check, then the flow through global placement with its
-# own checks and the early sign-off of the placed database
-ci: ci-function ci-flow
+# own checks and the early sign-off of the placed database, then the final
+# revision's function checks and the early sign-off of its netlist
+ci: ci-function ci-flow mc-ci
 
 ci-function: xcheck xcheck-selftest
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4

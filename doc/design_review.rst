@@ -8,6 +8,10 @@ fault that a reviewer showed with a failing case, the fix that went into the
 plan, and the bench run, script or flow run that covers it. Bench runs are
 named by their plusargs, as ``signoff`` names them.
 
+Rows R17 and R18 come from the same kind of review of the final revision's
+change (weight multicast, with each read's tag carried at its port instead of
+through the bank), worked through concrete cases at depths 1 to 3.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 9 40 30 30
@@ -38,8 +42,11 @@ named by their plusargs, as ``signoff`` names them.
        than it. A written-before flag is set at window entry. R15 gives the
        compete rule that keeps a port to one word per cycle.
      - Ordering models with multicast pass, and their variant without the
-       flag fails with this case (``make model``). The final revision's
-       directed bench run is open until the multicast patch exists.
+       flag fails with this case (``make model``). The final revision's bench
+       run ``test=multicast``, with the older write from the reading port,
+       from a lower port in the same cycle and from a third port, and
+       ``make mc-bench-selftest``, which plants a ride past an older write and
+       a flag that misses a same-cycle write.
    * - R3
      - Serious
      - Lying down, the four west banks' buses (1,132 wires) leave the spine
@@ -152,8 +159,10 @@ named by their plusargs, as ``signoff`` names them.
        nor ride. The ride needs no term from its port's grant.
      - Ordering models ``pipeline_multicast_three_ports`` (pass) and
        ``pipeline_three_ports_two_rides`` (the rule removed, fails with two
-       grants to one port). The bench case is planned in the verification
-       chapter and waits for the multicast patch.
+       grants to one port). The final revision's bench run
+       ``test=multicast`` (riders and the return register), and
+       ``make mc-bench-selftest``, which plants a waiting read that counts as
+       blocked.
    * - R16
      - Serious
      - The writes of one walk or burst are granted out of order across
@@ -165,6 +174,35 @@ named by their plusargs, as ``signoff`` names them.
      - Bench run ``test=visibility``, which reads the words at the edge after
        busy falls or B is accepted. ``make visibility-selftest`` shows it
        failing on both faults.
+   * - R17
+     - Serious
+     - Final revision: core 1's read of a word enters its window one edge
+       before core 2's read of the same word, and core 2's read rides on it.
+       The interface chapter's arbitration rules and the bench's arbitration
+       plan gave only the base rules, so ``test=window`` expected later edges
+       for core 2's following reads and failed, and ``test=random`` seeds 1
+       and 2 failed the same way. Every data and tag check passed.
+     - The interface chapter states the ride and the rule for a waiting read.
+       The bench's arbitration plan applies both under ``+multicast``, and the
+       final revision's run list gives every base run with ``+multicast``.
+     - The final revision's run list at depths 1 to 3 (``make mc-depths``,
+       33 runs) and under sign-off (``make mc-bench``).
+   * - R18
+     - Minor
+     - Final revision: the waiting-read mark that the age matrix writes when
+       a read enters its window is never read before it is loaded again. A
+       new entry is the youngest of its port until the next edge, where the
+       mark is loaded from the reads still waiting. Writing 0 or 1 at entry
+       gave the same grants in 130 spine runs at depths 2 and 3, and an
+       unbounded proof (traffic on two words in each of two banks) showed
+       no younger entry of the port in that cycle. The
+       compares cost about 200 generic gates of the age matrix's 2,898.
+     - Open: clear the mark at entry and take out the compares of a new read
+       with other ports' reads, then state that the mark is first read in the
+       cycle after entry.
+     - Not yet covered: the final revision's run list with unchanged grants,
+       and the cell count of the next synthesis.
+
 
 A small throughput model of the R1 rule (window depth 2, strides 1, 2, 3 and 5
 with DMA traffic, no partial writes) gave 3.8 to 4.0 grants per cycle. It was

@@ -285,6 +285,17 @@ The age limit guarantees that a port's oldest request is granted within a
 bounded time. Among competing requests the oldest always wins, so no request
 starves.
 
+In the final revision (weight multicast) two rules are added. A read that
+competes for its bank, and that no older write to its word precedes in any
+window, rides on the granted read of another port when both read the same
+word: it is served by the same SRAM read and its data reaches its port at the
+same edge as the granted read's, with its own ``rd_tag``. A read is also not
+counted as blocked while an older read of its word from another port waits in
+a window, so its port's younger requests neither compete nor ride until it is
+served. A port still receives at most one word per cycle. The outcomes in the
+table above are unchanged, and a riding read returns the word as the granted
+read does.
+
 AXI4 behaviour
 --------------
 

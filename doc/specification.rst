@@ -172,6 +172,49 @@ is blocked at bank 0 lets a younger read compete at bank 1, and both can
 ride in one cycle on other ports' grants, so two words reach one return
 register and one is lost.
 
+In the final revision the age matrix also holds a same-word-read bit for every
+pair of entries of different ports, which is set when both are reads of one
+word, a written-before flag and a waiting-read mark for every entry. All three
+are written at the edge at which the entry enters its window, from address
+compares made ahead of the late entry signal, as for the same-bank bits. The
+flag is set when a write to the word stays in any window after that edge, or
+when a lower-numbered port adds one at the same edge. A write that is granted
+at that edge does not set it, because the read reaches the SRAM only after
+that write has been written. The flag is kept until the entry leaves. The mark
+is set in the same way by an older read of the word at another port, and it is
+cleared at the edge at which the last such read leaves, by a grant or a ride.
+The compete rule reads the mark from its flop, like the per-entry busy flag,
+so the exception for a waiting read puts no matrix logic ahead of the pick.
+The ride adds one AND-OR level after the grant, over the same-word-read bits
+of the winning entries. The winner that a read rides on is always older than
+the read, because both compete for one bank.
+
+A bank read that carries riders marks each served port in the port mask of
+its bank request register. The mask travels with the read through stages B
+and M, and the return crossbar delivers the word to each marked port at the
+same edge, so a ride has the latency of the read that it rides on. The tag
+does not travel with the bank read. Each port return register carries the tag
+of its own port's granted or riding read beside stages B and M, which is
+possible because a port receives at most one word per cycle. The bank
+request bus and the bank return bus are therefore each eight wires narrower
+than in the base revision.
+
+===========================================  ====================  =============
+State                                        Place                 Bits, depth 2
+===========================================  ====================  =============
+Same-word-read matrix, different ports      Age matrix            40
+Written-before flags                         Age matrix            10
+Waiting-read marks                           Age matrix            10
+Tag in stages B, M and X, with two valids    Port return register  5 x 26
+Tag in the bank request and read registers   Bank controller       removed, 8 x 24
+===========================================  ====================  =============
+
+A word lives in one bank, and a bank reads one row per cycle. Reads of one
+word that reach several ports at the same edge therefore come from one SRAM
+read, so you can count the SRAM reads that multicast saves at the ports. The
+spine's ``ride`` vector (one bit per window entry) marks the same reads inside
+the design.
+
 Pipeline and latency
 --------------------
 

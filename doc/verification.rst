@@ -233,8 +233,59 @@ plants a fault and must see the check fail.
 Final revision cases
 --------------------
 
-The final revision adds weight multicast. The cases below are planned for its
-bench and are not built, because the multicast patch does not exist yet.
+The final revision adds weight multicast. Its bench is the same testbench,
+and every run of the final revision adds ``+multicast`` (``test=multicast``
+sets it by itself). The plusarg switches the arbitration plan of the
+reference model to the final revision's rules:
+
+* A read entry that competes rides on the winning read of another port at
+  its word, unless its written-before flag is set, and leaves its window with
+  the winner.
+* The written-before flag of a read is set when it enters its window if any
+  window holds a write to its word after the grants of that edge, counting
+  the writes that lower ports add in the same cycle.
+* A read is not counted as blocked while an older read of its word from
+  another port waits in a window.
+
+Every read that a base run times against the plan is then timed under these
+rules, so the ten base runs check the final revision as well. Without the
+plusarg the plan keeps the base rules, and ``test=window`` and ``test=random``
+fail on the final RTL, because two cores read one word in some of their
+planned walks. The base design.json is unchanged. The final revision's run
+list is kept in ``tests/cases/multicast_runs.json``, and the final
+revision's design.json takes its ``bench.plusargs`` from there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Purpose
+   * - ``test=workload,multicast`` and the nine other base runs with
+       ``+multicast``
+     - The base checks under the final revision's rules
+   * - ``test=multicast``
+     - The cases below
+
+SRAM reads saved
+~~~~~~~~~~~~~~~~
+
+A bank reads one word per cycle, and every read passes through the same
+pipeline, so a word that reaches several core ports at one edge came from one
+SRAM read. At every edge the bench counts the core ports beyond the first that
+receive the same word, and it reports the sum as the SRAM reads that multicast
+saved. On the base revision the count is always zero. DMA reads that ride, or
+that carry a core read, are not counted, because R beats pass through the
+reorder buffer.
+
+Cases
+~~~~~
+
+The interface does not give the edge at which a core's WALK packet is
+accepted when it follows another WALK of that core. The directed cases are
+timed for acceptance two edges after the first packet, as the RTL does. Each
+case checks, before it waits for the data, that the plan gives it the
+intended shape, so a different acceptance edge shows as a bench error.
 
 .. list-table::
    :header-rows: 1
@@ -243,19 +294,161 @@ bench and are not built, because the multicast patch does not exist yet.
    * - Case
      - Sequence
      - Checks
-   * - Riders and the return register
-     - Cores 0 to 3 each hold read A (bank 0) and then read B (bank 1), and
-       their reads of A enter after a busy cycle of bank 0. Core 0 wins A.
-     - Each port receives at most one word per cycle, every read returns,
-       and A reaches all four ports at one edge from one SRAM read
-   * - A ride never passes an older write
-     - The written-before sequence of the ordering chapter, with the write
-       from the reading port and from another port
-     - The riding read is held back and returns the data of the older write
-       to its word (review finding R2)
+   * - Riders and the return register (review finding R15)
+     - One core writes a partial word at bank b, and cores 0 to 3 each read
+       A (bank b) and then B (A + 1). The other three cores' reads of A enter
+       in the busy cycle and their reads of B in the next cycle, and the
+       lowest of them wins A by port order. The writer's walk follows its
+       write. Each core is the writer once, at banks 0, 5 and 7, with the
+       partial write to another row and to A itself.
+     - A reaches all four ports at one edge and B at the next, at the edges
+       that the plan gives, so each word was read once. Every read returns,
+       and A returns the merged word when the write was to A.
+   * - A ride never passes an older write (review finding R2)
+     - One core reads X while a higher core writes X and then reads it (the
+       write from the reading port). The ordering chapter's sequence, in
+       which a lower core reads X and its write of X enters with a higher
+       core's read (the write from a lower port in the same cycle). A core
+       writes X between the reads of two others (the write from a third
+       port). A partial write, and where needed an older read of another
+       word, hold X's bank until the held read has entered. Each with four
+       assignments of cores to the roles, at different banks.
+     - The held read is granted in the cycle after the write and returns the
+       write's data
+   * - A younger write does not hold a ride back
+     - Two cores read X while a higher core's write of X enters in the same
+       cycle as the second read (cores 0, 1 and 3, then 1, 2 and 3)
+     - The second read rides, so both reads reach their ports at one edge
+       with the word from before the write
+   * - A read behind an older write counts as blocked
+     - A core writes X while X's bank is held, and a later read walk of
+       another core reads X and X + 1. Every core is the writer with each
+       other core as the reader, once with a lead read of X - 1 at a free
+       bank, which puts the read of X in the window's second slot.
+     - The read of X + 1 is granted beside the write and the read of X in
+       the next cycle, with the write's data
+   * - The same with the write in its core's second slot
+     - The writer reads another word of X's bank and then writes X, while
+       three partial writes keep the bank busy. Every writer and reader,
+       with and without the lead read.
+     - The read of X + 1 is granted beside the writer's read, and the read
+       of X two cycles later with the write's data
+   * - Random walks on shared words
+     - 200 rounds of small read and write walks of all cores on one row, with
+       random strides and age limits
+     - Every read at the edge that the plan gives, and its data
    * - Workload with multicast
-     - ``test=workload`` on the final revision
-     - core_accepts_per_cycle of at least 3.5
+     - ``test=workload,multicast``. After the measured window the DMA stream
+       stops and the four cores read the same 128 words from one edge on.
+     - core_accepts_per_cycle (at least 3.5 at depth 2) and sram_reads_saved
+       over the measured window. In the weight phase every read is timed, and
+       shared_weight_reads_saved must equal the plan's 384 rides.
+
+With one entry per window a core cannot hold a write and a read together, so
+the cases with the write from the reading port or from a lower port lose
+their shape at depth 1, and the bench checks the data and edges that the plan
+gives them there. The case with the write from a third port keeps its shape
+at every depth.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Three sed scripts in ``tests/cases/`` plant a multicast fault in a copy of
+the final RTL, and ``test=multicast`` must fail on each. You run them with
+``scripts/multicast_bench.sh selftest``, and the final revision's list at
+window depths 1, 2 and 3 with ``scripts/multicast_bench.sh depths``. Both
+read the patched copy that ``make mc-src`` writes (``MC_SRC``, default
+``build/mc/src``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Fault
+     - File changed
+     - What fails
+   * - ``multicast_ride_past_write.sed``: a read rides whatever its
+       written-before flag
+     - ``l2x_bank_arbiter.v``
+     - The case with the write from the reading port: core 2's read rides,
+       reaches its port at the winning read's edge instead of two edges
+       later, and returns the word from before its own write
+   * - ``multicast_waiting_read_blocked.sed``: a read counts as blocked
+       while an older read of its word waits
+     - ``l2x_bank_arbiter.v``
+     - The riders case: cores 1 and 2 take A and B in one cycle, each gets
+       B's tag at A's edge with a word that is neither A nor B, and A never
+       returns
+   * - ``multicast_flag_misses_same_cycle.sed``: the flag misses a write
+       that a lower port adds in the same cycle
+     - ``l2x_age_matrix.v``
+     - The case with the write from a lower port: core 2's read rides past
+       core 1's write
+
+Results
+~~~~~~~
+
+The runs below were made on the multicast RTL of the mc-rtl branch at commit
+3b57e32, with the bench of commit cceada5. The depth runs used
+``scripts/multicast_bench.sh depths``. The sign-off run used
+``signoff run signoff/l2x_slice_mc.toml --only design,bench,mutants`` on the
+copy that ``make mc-src`` patched, with this bench and a design.json that
+took the run list above. ``signoff lock`` passes on the same checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run or figure
+     - Depth 1
+     - Depth 2
+     - Depth 3
+     - Sign-off, depth 2
+   * - Eleven runs of the final list
+     - 11 pass
+     - 11 pass
+     - 11 pass
+     - 11 pass
+   * - core_accepts_per_cycle
+     - 3.165
+     - 3.910
+     - 3.976
+     - 3.91
+   * - unloaded_read_latency_cycles
+     - 5
+     - 5
+     - 5
+     - 5
+   * - sram_reads_saved (measured window)
+     - 0
+     - 1
+     - 0
+     - 1
+   * - shared_weight_reads_saved
+     - 384
+     - 384
+     - 384
+     - 384
+
+The standard workload saves almost no SRAM reads, because its four walks
+rarely read one word in one cycle. The weight phase shows the saving when
+cores share their reads.
+
+Sign-off's mutants on the final revision caught 28 of 30 over all modules
+and 19 of 20 in control logic, and no survivor lies in the multicast logic.
+The three survivors left are in the base windows. Earlier runs on the mc-rtl
+branch's commit bb80368, with fewer cases, left three multicast survivors:
+the written-before flag of core 3's second slot held at 0, and the test of
+whether one entry is a waiting read, inverted for two pairs of entries. The
+rotated roles, the write-block cases and their lead reads were added for
+them, and ``test=multicast`` caught all three on that commit. There, a copy
+of the RTL with the waiting-read test inverted for each single pair of
+entries failed ``test=multicast`` for every pair of core entries and passed
+for pairs with a DMA entry, whose timing the bench does not plan.
+
+On the base RTL the ten base runs without ``+multicast`` pass at depths 1, 2
+and 3 with this bench, and ``test=multicast`` fails at every depth, because no
+read rides.
 
 Known gaps
 ----------
@@ -282,3 +475,10 @@ Known gaps
 * An AR issued right after B cannot show an early B, because its beats queue
   behind the burst's own beats in the DMA window. Only a read from another
   port shows it.
+* DMA reads that ride, or that carry a core read, are checked for data only.
+  Their timing is hidden by the reorder buffer, and the count of SRAM reads
+  saved leaves them out.
+* The written-before flag shows only through timing and data. A flag that is
+  set more often than the rules allow, for example by a younger write, slows
+  rides without breaking data. The case with a younger write and the timed
+  random walks on shared words are the checks that see it.

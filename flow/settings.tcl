@@ -45,9 +45,12 @@ set crossbar_padding 2
 # global-route track reserve by layer
 # M2 and M3 carry the cells' pin access and keep the larger share. M4 to M7
 # carry none and keep nothing: with 8 % kept there, run route-04 overflowed
-# on 84 edges in the south band under the east bank pair. With 45 % on M2
-# and 30 % on M3, run route-07 overflowed on 4.
-set grt_adjustments {M2 0.30 M3 0.15 M4-M7 0.0}
+# on 84 edges in the south band under the east bank pair, and with the
+# platform's 25 % on every layer the global route of run grt-ref had not
+# cleared its overflow after 90 rounds. With 45 % on M2 and 30 % on M3, run
+# route-07 overflowed on 4. Keeping 40 % of M2 moved wires to M4 and cut the
+# first detailed pass's M2 markers by 8 % (run route-09).
+set grt_adjustments {M2 0.40 M3 0.15 M4-M7 0.0}
 
 # pitch of the core grid's M5 and M6 straps (um)
 # Each M5 strap takes every second row's M2 rail up through a stack of

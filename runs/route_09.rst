@@ -49,3 +49,28 @@ connection): 2.60 % of VDD (18.2 mV) and 2.48 % of VSS, both worst at core 1's q
 macro in the west strip, against 1.76 % and 1.34 % for route-08's grid at
 5.4 um and the limit of 3 %. The drop is an estimate, because the banks' and
 queues' power comes from their typical views.
+
+Later passes
+------------
+
+The same global route was routed again in full from ``5_1_grt.odb`` on 8
+threads (``ROUTE_FROM_GRT=1 ROUTE_PASSES=64``), to see whether the router
+converges. The machine was shared with other runs, so the times are long.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 42424.     (first pass)
+   [INFO DRT-0199]   Number of violations = 12563.     (second pass, 63 minutes)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    345      0    185      0     31      0     12      0
+   EOL                  0    617      0    364      0    256      0     48      0      3      0      1
+   Metal Spacing      512    275      0   1518      0    329      0     68      0      6      0      1
+   Recheck             15    271      0    158      0     18      0      0      0      0      0      0
+   Short                0    815     53    669     14    394      7     55      1     20      0      1
+   eolKeepOut           0   2796      0   1187      0   1275      0    222      0     18      0      3
+
+The first pass repeated the earlier 42,439 within 15 markers at another
+thread count. The second pass removed 70 % of them, and peaked at 25.3 GB.
+The run was stopped at the start of the third pass to give its cores to
+run route-10, whose layout carries the new clock tree, so whether this
+layout reaches zero was not seen.
