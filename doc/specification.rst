@@ -199,15 +199,15 @@ possible because a port receives at most one word per cycle. The bank
 request bus and the bank return bus are therefore each eight wires narrower
 than in the base revision.
 
-===========================================  ====================  =============
+===========================================  ====================  ===============
 State                                        Place                 Bits, depth 2
-===========================================  ====================  =============
-Same-word-read matrix, different ports      Age matrix            40
+===========================================  ====================  ===============
+Same-word-read matrix, different ports       Age matrix            40
 Written-before flags                         Age matrix            10
 Waiting-read marks                           Age matrix            10
 Tag in stages B, M and X, with two valids    Port return register  5 x 26
 Tag in the bank request and read registers   Bank controller       removed, 8 x 24
-===========================================  ====================  =============
+===========================================  ====================  ===============
 
 A word lives in one bank, and a bank reads one row per cycle. Reads of one
 word that reach several ports at the same edge therefore come from one SRAM
@@ -350,15 +350,15 @@ die is exactly 2:1, and the core width solves 2w^2 + 2mw = 12,172 + 7,346 /
 Rows
 ~~~~
 
-=============  ===========  ===========================================================
-North to south Height (um)  Contents
-=============  ===========  ===========================================================
-North band     10           Core 0 and core 1 port registers, write-data buffers, command decoders
-Bank row A     84           Banks 0 to 3 in two mirrored pairs, each pair's pins facing its channel
-Spine          55           Windows, age matrix, arbiters, both crossbars, port return registers
-Bank row B     84           Banks 4 to 7, as row A
-South band     10           Core 2 and core 3, as the north band
-=============  ===========  ===========================================================
+==============  ===========  =======================================================================
+North to south  Height (um)  Contents
+==============  ===========  =======================================================================
+North band      10           Core 0 and core 1 port registers, write-data buffers, command decoders
+Bank row A      84           Banks 0 to 3 in two mirrored pairs, each pair's pins facing its channel
+Spine           55           Windows, age matrix, arbiters, both crossbars, port return registers
+Bank row B      84           Banks 4 to 7, as row A
+South band      10           Core 2 and core 3, as the north band
+==============  ===========  =======================================================================
 
 =================  ============  ===========================================================
 West to east       Width (um)    Contents

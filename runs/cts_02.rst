@@ -44,15 +44,15 @@ Skew (limit 80 ps)                     54.3               48.2
 Port registers, furthest from mean     28.4 ps            29.4 ps
 =====================================  =================  =================
 
-=============================  ===========  ===========
-Figure                         cts-01       cts-02
-=============================  ===========  ===========
-Skew at SS                     99.6 ps      54.3 ps
-Hold TNS before repair         -105,108 ps  -55,039 ps
-Hold buffers                   10,346 (stopped)  5,854
-Hold WNS after repair          -75.9 ps     +8.5 ps
-Setup WNS after repair         -0.6 ps     +13.9 ps
-=============================  ===========  ===========
+======================  ================  ==========
+Figure                  cts-01            cts-02
+======================  ================  ==========
+Skew at SS              99.6 ps           54.3 ps
+Hold TNS before repair  -105,108 ps       -55,039 ps
+Hold buffers            10,346 (stopped)  5,854
+Hold WNS after repair   -75.9 ps          +8.5 ps
+Setup WNS after repair  -0.6 ps           +13.9 ps
+======================  ================  ==========
 
 What is open
 ------------

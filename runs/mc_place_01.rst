@@ -64,3 +64,19 @@ global route is no worse than the base's. More nets cross the spine's north
 edge (3,164 against 2,649 by pin box, which was not traced to its cause), and
 the pair gap is the fullest vertical cut at 0.66. No detailed
 route, extraction or sign-off ran on this trial.
+
+Outline and pins
+----------------
+
+Abstracts written by ``write_abstract_lef -bloat_occupied_layers`` from this
+trial's ``5_1_grt.odb`` and from run route-10b's were compared by
+``scripts/compare_lef.py``:
+
+.. code-block:: text
+
+   pins: 1857 in both, 1857 in first, 1857 in second
+   compare_lef: PASS, same outline and 1857 pins with the same directions, layers and shapes
+
+So the final revision keeps the base's outline and pins when the base's pin
+order is given to the pin stage. The hand-off comparison of the two final
+abstracts (``make lef-compare``) waits for the final revision's route.

@@ -1,5 +1,5 @@
 route-06 and route-08: padded cells, no reserve above M3, one detailed pass
-==========================================================================
+===========================================================================
 
 route-06 takes route-04's placement and clock tree (cell padding, clock
 leaf sizing) and routes it with the reserve that ``flow/settings.tcl`` now

@@ -197,3 +197,69 @@ reached.
      - 44,881
      - \-
      - `spine_01.rst`
+   * - route-09 (passes)
+     - the commit that adds the later passes to ``route_09.rst``
+     - route-09's global route routed again in full on 8 threads; stopped at the start of the third pass
+     - \-
+     - \-
+     - \-
+     - 0
+     - 42,424 after the first pass, 12,563 after the second
+     - 44,881
+     - \-
+     - `route_09.rst`
+   * - cts-03
+     - the commit that adds ``cts_03.rst``
+     - Clock-tree trials on route-08's placement: SLVT tree, split far leaves, shared gate delays, 70 ps input-leaf window
+     - +12.4 (after the tree)
+     - 0
+     - +10.0 (after the tree)
+     - \-
+     - \-
+     - 44,881
+     - \-
+     - `cts_03.rst`
+   * - grt-ref
+     - the commit that adds ``route_10.rst``
+     - Global route with the platform's 25 % on every layer: on route-08's tree, stopped after 2 hours 15 minutes; on route-10b's, five rounds with the clock rules off
+     - \-
+     - \-
+     - \-
+     - 744 (route-10b)
+     - \-
+     - 44,881
+     - \-
+     - `route_10.rst`
+   * - route-10a
+     - the commit that adds ``route_10.rst``
+     - Straps at 10.8 um, crossbar padding, old clock stage; global route with 30 % of M2 kept
+     - +10.1 (global route)
+     - 0
+     - +9.2 (global route)
+     - 0
+     - \-
+     - 44,881
+     - 8,729 (after the tree)
+     - `route_10.rst`
+   * - route-10b
+     - the commit that adds ``route_10.rst``
+     - As route-10a with the clock stage of cts-03 and 40 % of M2 kept; detailed route bounded to 8 passes on 12 threads
+     - +10.9 (global route)
+     - 0
+     - +5.6 (global route)
+     - 0
+     - 40,856 / 12,150 / 10,450 after passes 1 to 3
+     - 44,881
+     - 8,582 (after the tree)
+     - `route_10.rst`
+   * - mc-place-01
+     - the commit that adds ``mc_place_01.rst``
+     - Final revision's netlist in the base's outline and pins, to global route
+     - +18.4 (global route)
+     - 0
+     - +8.9 (global route)
+     - 0
+     - \-
+     - 44,507
+     - 7,350 (global placement)
+     - `mc_place_01.rst`
