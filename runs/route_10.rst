@@ -87,9 +87,10 @@ channel), which this run does not make.
 Detailed route
 --------------
 
-Route-10b's global route was routed in detail on 12 threads, bounded to eight
-passes (``ROUTE_PASSES=8``), which skips antenna repair. The router's count
-after each pass:
+Route-10b's global route was routed in detail on 12 threads with
+``ROUTE_PASSES=8`` (``-droute_end_iter 8``, which gave nine passes, numbered
+0 to 8 by the router), which skips antenna repair. The router's count after
+each pass:
 
 =====  ========  =======  ============  ==============================
 Pass   Markers   Minutes  Peak memory   route-09 (8 threads, shared)
@@ -97,6 +98,12 @@ Pass   Markers   Minutes  Peak memory   route-09 (8 threads, shared)
 1      40,856    31.3     24.4 GB       42,424
 2      12,150    44.7     27.6 GB       12,563
 3      10,450    34.1     27.6 GB       not run
+4      1,181     20.9     27.6 GB       not run
+5      283       5.8      27.6 GB       not run
+6      132       2.1      27.6 GB       not run
+7      112       2.4      27.6 GB       not run
+8      101       2.4      27.6 GB       not run
+9      99        2.2      27.6 GB       not run
 =====  ========  =======  ============  ==============================
 
 After the third pass:
@@ -118,9 +125,84 @@ the third only 14 %, because the first three passes rip up every net and the
 later ones only the nets at markers. Half of what is left is still pin access
 and end-of-line spacing on M2 and M3 (eolKeepOut, EOL, Metal Spacing).
 
-The later passes were still running when this record was written; their
-counts are added below as they end.
+From the fourth pass on the router works only where markers are, and the
+count fell to 283 in the fifth pass and then by a few a pass: 112, 101 and 99.
+The whole detailed route took 2 hours 26 minutes. It ended at its bound with
+99 markers:
 
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 99.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M6
+   CutSpcTbl            0      0      0      0      7      0      2      0
+   EOL                  0      2      0      2      0      5      0      0
+   Metal Spacing        0      2      0      5      0      3      0      0
+   Recheck              1      0      0      0      0      0      0      0
+   Short                0     14      1      8      0     12      0      2
+   eolKeepOut           0      6      0      6      0     21      0      0
+   [INFO ANT-0002] Found 0 net violations.
+
+This is the first layout of the base revision that the router has nearly
+finished. The last passes gained little, so the remaining 99 need either
+more passes (the router's default allows 64) or a look at where they lie,
+which was not taken. With the first pass at 31 minutes on 12 threads, the
+whole route fits the four hours asked of it.
+
+
+Sign-off run
+------------
+
+Route-10b's stages were put into ``build/l2x_slice`` in stage order, and
+``ECO_SKIP=1 make gds`` passed the route through the ECO stage unchanged,
+filled it and streamed it (4 minutes). ``signoff run signoff/l2x_slice.toml
+-j 8 --record`` then ran the whole sign-off, both modes at every corner (21
+minutes), beside the layout's own checks:
+
+.. code-block:: text
+
+   SIGNOFF FAIL l2x_slice (not signed off): 22 passed; failed: clocks, electrical; open: routing, drc, lvs, slack
+
+========================================  ==========================  ==========================
+Figure                                    route-08                    route-10b
+========================================  ==========================  ==========================
+Router markers that sign-off reads        41,403                      102
+LVS shorts                                2,000                       17
+DRC beyond a stock block's                M4 bends 528, M4 spacing    M4.S.2 10, V4.S 2
+                                          943, M5 spacing 100
+Setup WNS, func SS                        -27.4 ps (5 endpoints)      -63.0 ps (10 endpoints)
+Hold WNS, func and shift FF               -5.9 ps (3 endpoints)       -0.5 ps (2 endpoints)
+Slew over 320 ps at SS                    377 pins, worst 437 ps      348 pins, worst 463 ps
+Capacitance                               1 pin over                  none over
+Register clock slew over 60 ps at TT      89 pins, worst 132.3 ps     14 pins, worst 67.2 ps
+Port registers from the mean, SS          75.8 ps (limit 58.8)        46.1 ps
+Skew, own report, SS and FF (limit 80)    110.8 and 116.8 ps          82.2 and 75.3 ps
+Static drop, VDD and VSS (estimate)       1.764 and 1.340 %           2.61 and 2.48 %
+Power on the workload (estimate)          90.06 mW                    91.69 mW
+Idle power, own check (estimate)          8.10 %                      9.30 %
+SLVT share                                6.57 %                      10.23 % of 55,323 cells
+Scan shift, own check                     16 of 16 chains             16 of 16 chains
+========================================  ==========================  ==========================
+
+Of the 102 markers that sign-off reads, 97 lie in the south band under
+channel B1 (x 98 to 107 um, y 3 to 8 um), where core 3's port buses turn
+north into the east channel, and 5 at channel A1's mouth into the spine. Both
+are places where the platform's reserve overflows (above), and the 17 LVS
+shorts and the DRC markers are the same spots. The worst setup path is again
+a window's oldest flag into a clock gate's enable
+(``u_spine.port[1].u_window.oldest[1]`` to ``_74935_/ENA``), now 63.0 ps
+short, because the new tree clocks the fine gates earlier against their
+registers. Slew, hold and clock slew are what the ECO stage repairs on the
+extracted route, and it was skipped here. The ECO stage's new route step was
+not run.
+
+The own checks on the final database: power-sources check passed, scan shift
+16 of 16 chains (9,784 flops), idle power 9.30 % of the workload's
+standard-cell power (2.399 of 25.795 mW, estimate), utilization 42.33 %
+(44,881 cells, 7,234.3 um2 at global placement), SLVT 10.23 % of 55,323
+cells, and the own skew report 82.2 ps at SS (fails against 80) and 75.3 ps
+at FF. Of the RTL checks of ``make signoff``, xcheck and its self-test ran in the
+CI dry run of commit 391bae7; the visibility self-test was not run again
+(the RTL is unchanged since the freeze).
 
 What was not done
 -----------------
@@ -130,4 +212,5 @@ What was not done
   in global placement with GPL-0305 (diverged); the placer counted the macros'
   area as fixed area inside each 742 um2 region (utilization -11.1 %).
 * The east channel hot spot was not fixed in the floorplan.
-* No extraction, ECO or sign-off ran on this layout.
+* The ECO stage was skipped, so slew, hold and clock slew were not repaired
+  on the extracted route.

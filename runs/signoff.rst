@@ -1,5 +1,33 @@
+Sign-off runs
+=============
+
+``runs/signoff.csv`` holds the figures of the latest recorded run.
+
+Sign-off run on route-10b
+-------------------------
+
+The second whole ``signoff run`` of the base revision, both modes at every
+corner, recorded in ``runs/signoff.csv``, on run route-10b's layout
+(``runs/route_10.rst``): nine detailed-routing passes, 99 router markers left,
+ECO stage skipped. ``signoff run signoff/l2x_slice.toml -j 8 --record`` took 21
+minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL l2x_slice (not signed off): 22 passed; failed: clocks, electrical; open: routing, drc, lvs, slack
+
+The 22 checks that passed are those of route-08's run below, with goals now
+holding the outline's area and aspect (30,052 um2, 2.0). Clocks failed on
+clock slew at TT (14 of 9,784 register clock pins over 60 ps, worst 67.2 ps)
+and on the pending row for port skew, which no longer fails and was removed.
+Electrical failed on slew (348 pins over 320 ps at SS, worst 463 ps) and on the
+pending row for capacitance, which no longer fails and was removed. Routing
+(102 markers), DRC (M4.S.2 10, V4.S 2), LVS (17 shorts) and slack (setup
+-63.0 ps at func SS, hold -0.5 ps at FF) stand open in ``signoff/pending``.
+The comparison with route-08's run is in ``runs/route_10.rst``.
+
 Sign-off run on route-08
-========================
+------------------------
 
 The first whole ``signoff run`` of the base revision, both modes (func and
 shift) at every corner, recorded in ``runs/signoff.csv``. It ran inside

@@ -243,12 +243,12 @@ reached.
      - `route_10.rst`
    * - route-10b
      - the commit that adds ``route_10.rst``
-     - As route-10a with the clock stage of cts-03 and 40 % of M2 kept; detailed route bounded to 8 passes on 12 threads
+     - As route-10a with the clock stage of cts-03 and 40 % of M2 kept; detailed route to its pass bound on 12 threads (2 hours 26 minutes), ECO skipped, fill, GDS, whole sign-off run
      - +10.9 (global route)
      - 0
      - +5.6 (global route)
      - 0
-     - 40,856 / 12,150 / 10,450 after passes 1 to 3
+     - 40,856 after the first pass, 99 after the ninth and last (pass bound)
      - 44,881
      - 8,582 (after the tree)
      - `route_10.rst`

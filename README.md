@@ -9,7 +9,7 @@ request windows, and two 128-bit crossbars move data between the five ports
 and the eight banks. Four `fakeregfile_64x64` macros hold the walkers'
 pending-request queues.
 
-![Routed slice of run route-08: bank and queue macros, channels, spine and the M5 to M7 wiring](doc/images/layout.png)
+![Routed slice of run route-10b (99 router markers left): bank and queue macros, channels, spine and the M5 to M7 wiring](doc/images/layout.png)
 
 The design is flat. It ships in two revisions in the same outline and pins:
 the base revision, built from the frozen RTL, and the final revision, which
@@ -27,11 +27,13 @@ core of 120.42 x 243.0 um. Both figures are goals of the locked limits.
 
 ### Base revision
 
-The last whole sign-off run, both modes at every corner, is the one recorded
-in `runs/signoff.csv` on run route-08's layout (`runs/signoff.rst`, commit
-cf47a17): `SIGNOFF FAIL`, 22 checks passed; clocks and electrical failed;
-routing, DRC, LVS and slack stay open in `signoff/pending`. That layout was
-routed with one detailed pass and is dirty.
+The latest whole sign-off run, both modes at every corner, is recorded in
+`runs/signoff.csv` on run route-10b's layout (`runs/signoff.rst`,
+`runs/route_10.rst`): `SIGNOFF FAIL`, 22 checks passed; clocks (clock slew at
+TT) and electrical (slew) failed; routing, DRC, LVS and slack stay open in
+`signoff/pending`. The ECO stage, which repairs slew, hold and clock slew on
+the extracted route, was skipped on that layout. The run started from the
+saved stage databases; `make signoff` from a clean checkout has not been run.
 
 Detailed routing is the open item. The study of route-08's markers
 (`runs/spine_01.rst`) found no cut of the spine over its capacity: the
@@ -44,10 +46,13 @@ kept at global route, padding around the crossbars' multi-input cells, and a
 clock tree with SLVT buffers, split far leaves and shared delays. The new
 tree took the hold buffers from 6,275 to 4,833 on route-10's placement, and
 the worst register clock slew from 137.5 to 55.0 ps on route-08's (cts-03).
-Route-10's detailed route, on 12 threads and bounded to eight passes, went
+Route-10's detailed route, on 12 threads with a bound of nine passes, went
 from 40,856 markers after the first pass (18.7 % fewer than route-08's) to
-12,150 after the second and 10,450 after the third, still mostly pin access
-and end-of-line spacing on M2 and M3. No sign-off ran on this layout.
+10,450 after the third and 99 after the ninth, in 2 hours 26 minutes. It is
+the first nearly finished route of the base revision, but not a clean one:
+97 of the markers that sign-off reads lie in the south band under channel
+B1, where core 3's buses turn into the east channel and where the platform's
+25 % reserve overflows.
 
 The ECO stage (`make eco`) now routes its changes in a step of its own, which
 make runs again with the wires of the cell named by DRT-1231 taken out; this
@@ -67,18 +72,20 @@ channels, where the platform's 25 % reserve overflows, are not yet widened.
 | Port registers' clock arrival after the tree | within 58.8 ps of the mean | 38.9 ps SS, 43.3 ps FF (placement parasitics) | route-10, this commit |
 | Global route overflow | none | 0 | route-10, this commit |
 | Setup and hold at global route | no violation | +10.9 ps and +5.6 ps | route-10, this commit |
-| Detailed route | no marker | 10,450 router markers after 3 of 8 passes (40,856 after the first) | route-10, this commit |
-| Setup and hold, extracted, every mode and corner | no violation | setup -27.4 ps (func SS), hold -5.9 ps (func and shift FF) | sign-off run on route-08, commit cf47a17 |
-| Slew and capacitance | at most 320 ps, Liberty's limits | 377 pins over at SS, worst 437 ps; one pin over, 24.9 fF against 23.04 fF | sign-off run on route-08, commit cf47a17 |
-| Clock slew at registers | at most 60 ps at TT | 89 pins over, worst 132.3 ps (route-08's tree; 0 over, 53.2 ps, after cts-03's tree on placement parasitics) | sign-off run on route-08, commit cf47a17; cts-03 |
-| Clock skew on the extracted layout | at most 80 ps | 110.8 ps SS, 116.8 ps FF (route-08's tree) | route-08, commit cf47a17 |
-| LVS and DRC | clean, no class beyond a stock block's | 2,000 shorts; 65 of 325 windows with rule classes beyond a stock block's, from the unfinished route | sign-off run on route-08, commit cf47a17 |
-| Power on the workload (estimate) | none set | 90.06 mW at TT | sign-off run on route-08, commit cf47a17 |
-| Idle power (estimate) | at most 15 % of the workload's | 8.10 % (1.925 of 23.749 mW) | `make idle-power` on route-08, commit cf47a17 |
-| Scan shift through every chain | 16 chains | 16 of 16, 9,784 flops | `make scan-shift` on route-08, commit cf47a17 |
-| Static IR drop (estimate) | at most 3 % | 2.60 % VDD, 2.48 % VSS (straps at 10.8 um) | route-09, commit 3bbeda5 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | sign-off run on route-08, commit cf47a17 |
-| Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | `make coverage`, commit cf47a17 |
+| Detailed route | no marker | 99 router markers after the ninth and last pass of a bounded route (40,856 after the first) | route-10, this commit |
+| Setup and hold, extracted, every mode and corner | no violation | setup -63.0 ps (func SS, a window's oldest flag to a clock gate's enable), hold -0.5 ps (func and shift FF); ECO skipped | sign-off run on route-10b, this commit |
+| Slew and capacitance | at most 320 ps, Liberty's limits | 348 pins over at SS, worst 463 ps (ECO skipped); no pin over its capacitance | sign-off run on route-10b, this commit |
+| Clock slew at registers | at most 60 ps at TT | 14 of 9,784 pins over, worst 67.2 ps (route-08: 89, 132.3 ps) | sign-off run on route-10b, this commit |
+| Port registers' clock arrival, extracted | within 58.8 ps of the mean | 46.1 ps SS, 48.8 ps FF | sign-off run on route-10b, this commit |
+| Clock skew on the extracted layout | at most 80 ps | 82.2 ps SS (fails), 75.3 ps FF (route-08: 110.8, 116.8) | `make clock-report-final` on route-10b, this commit |
+| LVS and DRC | clean, no class beyond a stock block's | 17 shorts; M4.S.2 10 and V4.S 2, all in the south band under channel B1 | sign-off run on route-10b, this commit |
+| Static IR drop (estimate) | at most 3 % | 2.61 % VDD, 2.48 % VSS (straps at 10.8 um) | sign-off run on route-10b, this commit |
+| Power on the workload (estimate) | none set | 91.69 mW at TT | sign-off run on route-10b, this commit |
+| Idle power (estimate) | at most 15 % of the workload's | 9.30 % (2.399 of 25.795 mW) | `make idle-power` on route-10b, this commit |
+| Scan shift through every chain | 16 chains | 16 of 16, 9,784 flops | `make scan-shift` on route-10b, this commit |
+| SLVT share | at most 32 % of cells | 10.23 % of 55,323 | route-10b, this commit |
+| Mutants caught | 85 % and 70 % | 27 of 30 and 19 of 20 | sign-off run on route-10b, this commit |
+| Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | sign-off run on route-10b, this commit |
 | No control output unknown after reset | none | none | `make xcheck`, CI at this commit |
 | Writes visible after busy falls or after B | every case | 8 of 8 cases | bench `test=visibility`, CI at this commit |
 
