@@ -62,32 +62,32 @@ channels, where the platform's 25 % reserve overflows, are not yet widened.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core requests accepted per cycle, workload | at least 3.5 | 3.910 | bench `test=workload` at depth 2, CI at this commit |
-| Unloaded read latency | at most 6 cycles | 5 | bench `test=latency`, CI at this commit |
-| Cells, scan netlist at global placement | about 48,000 | 44,881 (WINDOW_DEPTH 2) | route-10, this commit |
-| Utilization at global placement | 43 % at freeze | 42.33 % (7,234.3 um2 of cells) | route-10, this commit |
+| Core requests accepted per cycle, workload | at least 3.5 | 3.910 | bench `test=workload` at depth 2, CI dry run of commit 391bae7 |
+| Unloaded read latency | at most 6 cycles | 5 | bench `test=latency`, CI dry run of commit 391bae7 |
+| Cells, scan netlist at global placement | about 48,000 | 44,881 (WINDOW_DEPTH 2) | route-10, commit ac9ed0e |
+| Utilization at global placement | 43 % at freeze | 42.33 % (7,234.3 um2 of cells) | route-10, commit ac9ed0e |
 | Outline | upright 2:1, 30,040 to 30,060 um2 | die 122.58 x 245.16 um, 30,051.7 um2 | `flow/floorplan_inputs.tcl` |
-| Hold buffers after the tree | none set | 4,833 (6,275 with the old tree) | route-10, this commit |
-| Clock skew, registers, after the tree | at most 80 ps | 70.1 ps SS, 62.6 ps FF (placement parasitics) | route-10, this commit |
-| Port registers' clock arrival after the tree | within 58.8 ps of the mean | 38.9 ps SS, 43.3 ps FF (placement parasitics) | route-10, this commit |
-| Global route overflow | none | 0 | route-10, this commit |
-| Setup and hold at global route | no violation | +10.9 ps and +5.6 ps | route-10, this commit |
-| Detailed route | no marker | 99 router markers after the ninth and last pass of a bounded route (40,856 after the first) | route-10, this commit |
-| Setup and hold, extracted, every mode and corner | no violation | setup -63.0 ps (func SS, a window's oldest flag to a clock gate's enable), hold -0.5 ps (func and shift FF); ECO skipped | sign-off run on route-10b, this commit |
-| Slew and capacitance | at most 320 ps, Liberty's limits | 348 pins over at SS, worst 463 ps (ECO skipped); no pin over its capacitance | sign-off run on route-10b, this commit |
-| Clock slew at registers | at most 60 ps at TT | 14 of 9,784 pins over, worst 67.2 ps (route-08: 89, 132.3 ps) | sign-off run on route-10b, this commit |
-| Port registers' clock arrival, extracted | within 58.8 ps of the mean | 46.1 ps SS, 48.8 ps FF | sign-off run on route-10b, this commit |
-| Clock skew on the extracted layout | at most 80 ps | 82.2 ps SS (fails), 75.3 ps FF (route-08: 110.8, 116.8) | `make clock-report-final` on route-10b, this commit |
-| LVS and DRC | clean, no class beyond a stock block's | 17 shorts; M4.S.2 10 and V4.S 2, all in the south band under channel B1 | sign-off run on route-10b, this commit |
-| Static IR drop (estimate) | at most 3 % | 2.61 % VDD, 2.48 % VSS (straps at 10.8 um) | sign-off run on route-10b, this commit |
-| Power on the workload (estimate) | none set | 91.69 mW at TT | sign-off run on route-10b, this commit |
-| Idle power (estimate) | at most 15 % of the workload's | 9.30 % (2.399 of 25.795 mW) | `make idle-power` on route-10b, this commit |
-| Scan shift through every chain | 16 chains | 16 of 16, 9,784 flops | `make scan-shift` on route-10b, this commit |
-| SLVT share | at most 32 % of cells | 10.23 % of 55,323 | route-10b, this commit |
-| Mutants caught | 85 % and 70 % | 27 of 30 and 19 of 20 | sign-off run on route-10b, this commit |
-| Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | sign-off run on route-10b, this commit |
-| No control output unknown after reset | none | none | `make xcheck`, CI at this commit |
-| Writes visible after busy falls or after B | every case | 8 of 8 cases | bench `test=visibility`, CI at this commit |
+| Hold buffers after the tree | none set | 4,833 (6,275 with the old tree) | route-10, commit ac9ed0e |
+| Clock skew, registers, after the tree | at most 80 ps | 70.1 ps SS, 62.6 ps FF (placement parasitics) | route-10, commit ac9ed0e |
+| Port registers' clock arrival after the tree | within 58.8 ps of the mean | 38.9 ps SS, 43.3 ps FF (placement parasitics) | route-10, commit ac9ed0e |
+| Global route overflow | none | 0 | route-10, commit ac9ed0e |
+| Setup and hold at global route | no violation | +10.9 ps and +5.6 ps | route-10, commit ac9ed0e |
+| Detailed route | no marker | 99 router markers after the ninth and last pass of a bounded route (40,856 after the first) | route-10, commit ac9ed0e |
+| Setup and hold, extracted, every mode and corner | no violation | setup -63.0 ps (func SS, a window's oldest flag to a clock gate's enable), hold -0.5 ps (func and shift FF); ECO skipped | sign-off run on route-10b, commit ac9ed0e |
+| Slew and capacitance | at most 320 ps, Liberty's limits | 348 pins over at SS, worst 463 ps (ECO skipped); no pin over its capacitance | sign-off run on route-10b, commit ac9ed0e |
+| Clock slew at registers | at most 60 ps at TT | 14 of 9,784 pins over, worst 67.2 ps (route-08: 89, 132.3 ps) | sign-off run on route-10b, commit ac9ed0e |
+| Port registers' clock arrival, extracted | within 58.8 ps of the mean | 46.1 ps SS, 48.8 ps FF | sign-off run on route-10b, commit ac9ed0e |
+| Clock skew on the extracted layout | at most 80 ps | 82.2 ps SS (fails), 75.3 ps FF (route-08: 110.8, 116.8) | `make clock-report-final` on route-10b, commit ac9ed0e |
+| LVS and DRC | clean, no class beyond a stock block's | 17 shorts; M4.S.2 10 and V4.S 2, all in the south band under channel B1 | sign-off run on route-10b, commit ac9ed0e |
+| Static IR drop (estimate) | at most 3 % | 2.61 % VDD, 2.48 % VSS (straps at 10.8 um) | sign-off run on route-10b, commit ac9ed0e |
+| Power on the workload (estimate) | none set | 91.69 mW at TT | sign-off run on route-10b, commit ac9ed0e |
+| Idle power (estimate) | at most 15 % of the workload's | 9.30 % (2.399 of 25.795 mW) | `make idle-power` on route-10b, commit ac9ed0e |
+| Scan shift through every chain | 16 chains | 16 of 16, 9,784 flops | `make scan-shift` on route-10b, commit ac9ed0e |
+| SLVT share | at most 32 % of cells | 10.23 % of 55,323 | route-10b, commit ac9ed0e |
+| Mutants caught | 85 % and 70 % | 27 of 30 and 19 of 20 | sign-off run on route-10b, commit ac9ed0e |
+| Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | sign-off run on route-10b, commit ac9ed0e |
+| No control output unknown after reset | none | none | `make xcheck`, CI dry run of commit 391bae7 |
+| Writes visible after busy falls or after B | every case | 8 of 8 cases | bench `test=visibility`, CI dry run of commit 391bae7 |
 
 ### Final revision
 
@@ -100,15 +100,15 @@ detail or signed off. The review of the change added rows R17 (fixed) and R18
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core requests accepted per cycle, workload | at least 3.5 | 3.910 | `make mc-bench`, CI at this commit |
-| Unloaded read latency | at most 6 cycles | 5 | `make mc-bench`, CI at this commit |
+| Core requests accepted per cycle, workload | at least 3.5 | 3.910 | `make mc-bench`, CI dry run of commit 391bae7 |
+| Unloaded read latency | at most 6 cycles | 5 | `make mc-bench`, CI dry run of commit 391bae7 |
 | SRAM reads saved by multicast, shared-weight phase | none set | 384 | `make mc-bench` |
 | Every run at depths 1 to 3 | pass | 33 of 33 | `make mc-depths` |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `make mc-ci` |
 | Coverage, lines and branches | 90 % | 100 % lines, 99.6 % branches | `make mc-ci` |
 | Cells at the first synthesis | about 8 % over the base | 44,932 (base 45,569) | `make mc-synth` |
-| Cells and utilization at global placement | near 47 % | 44,507 cells, 43.01 % | mc-place-01, this commit |
-| Global route in the base's outline and pins | no overflow | 0, setup +18.4 ps, hold +8.9 ps | mc-place-01, this commit |
+| Cells and utilization at global placement | near 47 % | 44,507 cells, 43.01 % | mc-place-01, commit ac9ed0e |
+| Global route in the base's outline and pins | no overflow | 0, setup +18.4 ps, hold +8.9 ps | mc-place-01, commit ac9ed0e |
 
 The planned growth did not appear: each read's tag stays at its port instead
 of travelling through the bank, which took the bank controllers' tag flops
