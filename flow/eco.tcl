@@ -257,23 +257,17 @@ if {[info exists ::env(ECO_NO_ROUTE)] && $::env(ECO_NO_ROUTE)} {
 }
 
 # Route only what changed
-# The routed database keeps every net's guides from the global route, and
-# the router routes every net that has guides. So the nets that keep their
-# wires lose their guides here and stand as routed. With the guides left on
-# (run eco-10b-01) the router assigned tracks to all 566,000 guide wires
-# again and counted 1,579,250 markers a third of the way through its first
-# pass, and it was stopped.
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
-        $net clearGuides
-        incr cleared
-    }
-}
-puts "eco: guides cleared on $cleared routed nets, [dict size $nets] nets to route"
+# Every net keeps the guides of the incremental global route. In its first
+# three passes the router leaves every net that still has wires in place
+# and routes only the nets whose wires were taken out above; from the
+# fourth pass on it rips up any net at a marker, as in a full route, and
+# routes it again along its guides. Run eco-10b-04 cleared the guides of the
+# untouched nets: its first three passes stood at 5,117, 1,580 and about
+# 1,500 markers, where the rest wait for untouched nets to move, and those
+# nets would then have had no guides to be routed along. The guides had
+# been cleared after run eco-10b-01, whose 1,579,250 markers came from the
+# extraction that had run in the same session, not from the guides.
+puts "eco: [dict size $nets] nets to route; every net keeps its guides"
 
 # ROUTE_PASSES bounds the router's passes here too, as in flow/route.tcl.
 set route_args [list -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
