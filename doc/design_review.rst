@@ -197,11 +197,22 @@ through the bank), worked through concrete cases at depths 1 to 3.
        unbounded proof (traffic on two words in each of two banks) showed
        no younger entry of the port in that cycle. The
        compares cost about 200 generic gates of the age matrix's 2,898.
-     - Open: clear the mark at entry and take out the compares of a new read
-       with other ports' reads, then state that the mark is first read in the
-       cycle after entry.
-     - Not yet covered: the final revision's run list with unchanged grants,
-       and the cell count of the next synthesis.
+     - The mark is cleared at entry, and the age matrix no longer compares a
+       new read with the reads of other ports that wait or enter at the same
+       edge. Those compares took the grants of the same cycle, so they added a
+       path from the arbitration loop to the mark flops. The specification
+       states that the mark can first be read in the cycle after entry. A Yosys
+       synthesis of the age matrix alone went from 2,853 to 2,705 generic
+       cells, and ``make mc-synth`` from 44,932 to 43,701 cells (18,399 to
+       18,297 um2).
+     - The arbitration plan's mark checks (``early_marks`` and
+       ``mark_misses``, verification chapter, Final revision cases): the
+       plan keeps each read's mark as the age matrix does, and a planned run
+       fails if a younger read reads the mark of a read that entered in that
+       cycle, or a mark that differs from the reads still waiting. The final
+       revision's run list at depths 1 to 3 (``make mc-depths``, 33 runs) and
+       under sign-off (``make mc-bench``), with every planned read at its
+       planned edge. ``make mc-synth`` for the cell count.
 
 
 A small throughput model of the R1 rule (window depth 2, strides 1, 2, 3 and 5

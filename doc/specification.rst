@@ -174,20 +174,24 @@ register and one is lost.
 
 In the final revision the age matrix also holds a same-word-read bit for every
 pair of entries of different ports, which is set when both are reads of one
-word, a written-before flag and a waiting-read mark for every entry. All three
-are written at the edge at which the entry enters its window, from address
-compares made ahead of the late entry signal, as for the same-bank bits. The
-flag is set when a write to the word stays in any window after that edge, or
-when a lower-numbered port adds one at the same edge. A write that is granted
-at that edge does not set it, because the read reaches the SRAM only after
-that write has been written. The flag is kept until the entry leaves. The mark
-is set in the same way by an older read of the word at another port, and it is
-cleared at the edge at which the last such read leaves, by a grant or a ride.
-The compete rule reads the mark from its flop, like the per-entry busy flag,
-so the exception for a waiting read puts no matrix logic ahead of the pick.
-The ride adds one AND-OR level after the grant, over the same-word-read bits
-of the winning entries. The winner that a read rides on is always older than
-the read, because both compete for one bank.
+word, a written-before flag and a waiting-read mark for every entry. The bits
+and the flag are written at the edge at which the entry enters its window,
+from address compares made ahead of the late entry signal, as for the
+same-bank bits. The flag is set when a write to the word stays in any window
+after that edge, or when a lower-numbered port adds one at the same edge. A
+write that is granted at that edge does not set it, because the read reaches
+the SRAM only after that write has been written. The flag is kept until the
+entry leaves. The mark is cleared at entry. Only a younger entry of the same
+port reads it, and an entry written at edge n stays the youngest of its port
+during cycle n, so the mark can first be read in cycle n + 1. From edge n + 1
+on it is loaded from the same-word-read bits, and it is set while an older
+read of the word at another port waits and cleared at the edge at which the
+last such read leaves, by a grant or a ride. The compete rule reads the mark
+from its flop, like the per-entry busy flag, so the exception for a waiting
+read puts no matrix logic ahead of the pick. The ride adds one AND-OR level
+after the grant, over the same-word-read bits of the winning entries. The
+winner that a read rides on is always older than the read, because both
+compete for one bank.
 
 A bank read that carries riders marks each served port in the port mask of
 its bank request register. The mask travels with the read through stages B

@@ -247,6 +247,15 @@ reference model to the final revision's rules:
 * A read is not counted as blocked while an older read of its word from
   another port waits in a window.
 
+The plan also keeps each read's waiting-read mark as the age matrix does,
+cleared at entry and loaded from the reads still waiting at every later edge
+(review finding R18). Wherever a younger read's competing depends on a mark,
+the plan counts a read that entered in that cycle (``early_marks``) and a
+mark that differs from the reads that wait then (``mark_misses``). Either
+count above zero is a bench error. The last lines of a run give the number
+of marks read and how many of them were set. The plan holds core walks only,
+so the DMA port's marks are not checked.
+
 Every read that a base run times against the plan is then timed under these
 rules, so the ten base runs check the final revision as well. Without the
 plusarg the plan keeps the base rules, and ``test=window`` and ``test=random``
@@ -445,6 +454,18 @@ them, and ``test=multicast`` caught all three on that commit. There, a copy
 of the RTL with the waiting-read test inverted for each single pair of
 entries failed ``test=multicast`` for every pair of core entries and passed
 for pairs with a DMA entry, whose timing the bench does not plan.
+
+With the waiting-read mark cleared at entry (review finding R18), the list
+passes at depths 1, 2 and 3 with the figures of the table above, and
+``test=multicast`` still fails on each planted fault. At depth 2 the plans of
+``test=multicast`` read 572 marks, 13 of them set, and those of
+``test=window,multicast`` read 3,032, one of them set. Sign-off's mutants on
+that RTL caught 27 of 30 over all modules, with three more proved equivalent,
+and 19 of 20 in control logic. Two of the four survivors hold a clock gate
+open, and two change only which age limit above 25 disables the limit, as the
+known gaps below explain. Coverage is 100 % of 605 lines and 244 of 245
+branches. The branch left is the wait counter's hold at 0xFF, which no oldest
+entry reaches.
 
 On the base RTL the ten base runs without ``+multicast`` pass at depths 1, 2
 and 3 with this bench, and ``test=multicast`` fails at every depth, because no
