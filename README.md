@@ -96,18 +96,20 @@ The final revision's RTL, bench cases and run list are in
 7843cb7. Its function checks run in CI. It was placed and routed globally in
 the base's outline and pins (`runs/mc_place_01.rst`), and again in route-11's
 floorplan settings (`runs/mc_place_02.rst`), and is not yet routed in detail
-or signed off. The review of the change added rows R17 (fixed) and R18
-(open) to `doc/design_review.rst`.
+or signed off. The review of the change added rows R17 and R18 to
+`doc/design_review.rst`, and both are fixed. The placement runs used the
+patch from before the R18 fix, which clears the waiting-read mark at window
+entry and takes 1,231 cells off the first synthesis.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core requests accepted per cycle, workload | at least 3.5 | 3.910 | `make mc-bench`, CI dry run of commit 391bae7 |
 | Unloaded read latency | at most 6 cycles | 5 | `make mc-bench`, CI dry run of commit 391bae7 |
 | SRAM reads saved by multicast, shared-weight phase | none set | 384 | `make mc-bench` |
-| Every run at depths 1 to 3 | pass | 33 of 33 | `make mc-depths` |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `make mc-ci` |
-| Coverage, lines and branches | 90 % | 100 % lines, 99.6 % branches | `make mc-ci` |
-| Cells at the first synthesis | about 8 % over the base | 44,932 (base 45,569) | `make mc-synth` |
+| Every run at depths 1 to 3 | pass | 33 of 33 | `make mc-depths` on the RTL and bench code of commit eb80538 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | function sign-off of the final revision, commit eb80538 |
+| Coverage, lines and branches | 90 % | 100 % of 605 lines, 244 of 245 branches | function sign-off of the final revision, commit eb80538 |
+| Cells at the first synthesis | about 8 % over the base | 43,701 (44,932 before the R18 fix; base 45,569) | `make mc-synth`, commit eb80538 |
 | Cells and utilization at global placement | near 47 % | 44,112 cells, 42.17 % (mc-place-01: 44,507, 43.01 %) | mc-place-02, commit e6df175 |
 | Global route in the base's outline and pins | no overflow | 0, setup +14.7 ps, hold +8.4 ps (196 with the platform's 25 % reserve) | mc-place-02, commit e6df175 |
 
