@@ -8,6 +8,11 @@ patience = 4
 synth = "build/mc/l2x_slice/1_synth.v"
 
 # bank SRAM: the kit's LEF and Liberty, the project's model (the kit's ORs writes)
+# the base revision's final layout fixes the outline, the pins and their order
+[frozen]
+start = "build/l2x_slice/6_final.odb"
+keep = ["pins", "pin_order", "outline"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["build/mc/src/sim/fakeram_256x128.v"]
