@@ -112,4 +112,4 @@ $(FLOW_REPORTS)/ir_vdd.png: $(SIGNOFF_OUT)/ir/VDD.voltage.csv scripts/ir_map.py
 	@mkdir -p $(FLOW_REPORTS)
 	$(PYTHON_EXE) scripts/ir_map.py $< --def $(SIGNOFF_OUT)/layout/final.def \
 	    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-	    $(if $(RUN_NAME),--caption "VDD, $(RUN_NAME)",--caption VDD) --out $@
+	    $(if $(RUN_NAME),--caption "VDD on $(RUN_NAME)",--caption VDD) --out $@
