@@ -3,6 +3,33 @@ Sign-off runs
 
 ``runs/signoff.csv`` holds the figures of the latest recorded run.
 
+Sign-off run on route-11c
+-------------------------
+
+The third whole ``signoff run`` of the base revision, both modes at every
+corner, recorded in ``runs/signoff.csv``, on run route-11c's layout
+(``runs/route_11c.rst``) with the ECO stage skipped: seven detailed-routing
+passes, 56 router markers left. ``signoff run signoff/l2x_slice.toml -D
+layout=build/r11c_fin --out build/signoff/r11c_noeco -j 4 --record`` took 42
+minutes, beside the ECO stage's route on 12 threads.
+
+.. code-block:: text
+
+   SIGNOFF FAIL l2x_slice (not signed off): 19 passed; failed: gatesim, size, equiv, drc, slack;
+   open: routing, lvs, clocks, electrical
+
+Size, equiv and gatesim stopped with an error, since the layout folder held
+no ``1_synth.v``; with the file copied in, ``--only size,equiv,gatesim``
+passed all three (45,557 cells of the synthesis). DRC failed only on its
+pending row, since nothing beyond a stock block's classes was found, and
+slack failed on the pending rows for hold, which no longer fails; those rows
+were removed, as was ``skew_final`` once the own clock report passed.
+Routing (50 markers), LVS (6 shorts), setup (-50.1 ps at func SS), clock
+slew at TT (5 pins, 63.5 ps) and slew (4 pins, 342 ps) stand open in
+``signoff/pending``. The comparison with route-10b's run is in
+``runs/route_11c.rst``. ``runs/signoff.csv`` lacks ``synth_cells`` for this
+run, because the size check stopped.
+
 Sign-off run on route-10b
 -------------------------
 

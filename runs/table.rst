@@ -329,3 +329,47 @@ reached.
      - 44,112
      - 7,207 (global placement)
      - `mc_place_02.rst`
+   * - route-11c
+     - 1dfaf6d (route), 040d9a0 (sign-off)
+     - Route-11b's global route routed in detail on 12 threads, bound of seven passes, saved; ECO skipped, fill, GDS and the whole sign-off (``SIGNOFF FAIL``, 19 passed)
+     - -50.1 (extracted)
+     - -112.2
+     - +2.1 (FF, extracted)
+     - 0 (reference map: 300)
+     - 56 router markers, 50 in sign-off's count; DRC clean, 6 LVS shorts
+     - 44,609
+     - 8,525 (final)
+     - `route_11c.rst`
+   * - eco-11c-01
+     - 223f163
+     - ECO stage on route-11c with every net's guides kept, 12 threads, bound of five passes; 1,116 spacing markers at untouched clock nets' pins; stopped in the third pass
+     - +7.6 (repair's estimate)
+     - \-
+     - +5.4 (repair's estimate)
+     - \-
+     - 1,902 after the first pass, 1,328 after the second
+     - 44,609
+     - \-
+     - `route_11c.rst`
+   * - eco-11c-02
+     - 832f582
+     - As eco-11c-01 with the clock nets' non-default rules taken off for the route, 14 threads, bound of two passes; stopped in the second pass to run with more passes
+     - +7.6 (repair's estimate)
+     - \-
+     - +5.4 (repair's estimate)
+     - \-
+     - 729 after the first pass (6.9 minutes)
+     - 44,609
+     - \-
+     - `route_11c.rst`
+   * - eco-11c-03
+     - 832f582
+     - As eco-11c-02 with a bound of six passes; the first attempt stopped in the third pass with DRT-1231 on an untouched register's SI pin, and the second attempt was still running when this record was written
+     - +7.6 (repair's estimate)
+     - \-
+     - +5.4 (repair's estimate)
+     - \-
+     - 729 after the first pass, 92 after the second
+     - 44,609
+     - \-
+     - `route_11c.rst`

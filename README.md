@@ -9,7 +9,7 @@ request windows, and two 128-bit crossbars move data between the five ports
 and the eight banks. Four `fakeregfile_64x64` macros hold the walkers'
 pending-request queues.
 
-![Routed slice of run route-10b (99 router markers left; the latest layout saved to GDS): bank and queue macros, channels, spine and the M5 to M7 wiring](doc/images/layout.png)
+![Routed slice of run route-11c (56 router markers left, ECO skipped): bank and queue macros, channels, spine and the M5 to M7 wiring](doc/images/layout.png)
 
 The design is flat. It ships in two revisions in the same outline and pins:
 the base revision, built from the frozen RTL, and the final revision, which
@@ -28,37 +28,41 @@ core of 120.42 x 243.0 um. Both figures are goals of the locked limits.
 ### Base revision
 
 The latest whole sign-off run, both modes at every corner, is recorded in
-`runs/signoff.csv` on run route-10b's layout (`runs/signoff.rst`,
-`runs/route_10.rst`): `SIGNOFF FAIL`, 22 checks passed; clocks (clock slew at
-TT) and electrical (slew) failed; routing, DRC, LVS and slack stay open in
-`signoff/pending`. The ECO stage, which repairs slew, hold and clock slew on
-the extracted route, was skipped on that layout. The run started from the
-saved stage databases; `make signoff` from a clean checkout has not been run.
+`runs/signoff.csv` on run route-11c's layout with the ECO stage skipped
+(`runs/route_11c.rst`, `runs/signoff.rst`): `SIGNOFF FAIL`, 19 checks passed.
+Routing (56 router markers, 50 in sign-off's count), LVS (6 shorts at the
+same markers), slack (setup -50.1 ps at func SS on four fine clock gates'
+enables), clock slew at TT (5 pins, worst 63.5 ps) and slew (4 pins at SS,
+worst 342 ps) stay open in `signoff/pending`. DRC passed, with no rule class
+beyond a stock block's, as did hold at every corner. The size, equiv and
+gatesim checks stopped because the layout folder lacked the synthesized
+netlist, and passed when run again with it. The run started from the saved
+stage databases; `make signoff` from a clean checkout has not been run.
 
-Detailed routing is the open item. Run route-11 (`runs/route_11.rst`) found
-the cause of route-10b's last markers: 97 of the 102 that sign-off read lay in
-the south band under channel B1, which the clock stage's hold buffers for the
-write buffers' inputs had filled to 77 % in 5 um bins. Partial blockages over
-both core bands during global placement only (60 % left to cells) left that
-room; BUFx16f as the tree's root buffer made the tree 35 ps faster with 4,388
-hold buffers; and the global route's repair of slew keeps a 35 % margin,
-since the extracted route read 1.07 to 1.57 times the global route's
-estimate. The platform's 25 % reference map fell from 744 to 300 overflow,
-none of it in the band. Route-11b's detailed route (12 threads) left fewer
-markers than route-10b's at every pass from the second, 56 after the seventh
-(route-10b: 112), but its late passes took 14 minutes each, and it was stopped
-in its eighth pass for lack of time; the route stage saves nothing before its
-end, so route-11b has no routed database and no sign-off figures.
+Route-11c is route-11's layout (`runs/route_11.rst`: partial blockages over
+the core bands at global placement, BUFx16f as the tree's root buffer, a
+35 % slew margin at global route) routed in detail on 12 threads in seven
+passes, 2 hours 39 minutes. It left 56 markers, the same count as route-11b
+at every pass, in two spots at channel B1's and channel A1's mouths into the
+spine, where the platform's 25 % reference map also overflows. The own clock
+report on its extracted layout passes at both corners (skew 63.7 ps at SS,
+64.6 ps at FF).
 
-The ECO stage broke the routed database in its first form: OpenRCX rewrites
-the wires it extracts, and the route in the same session then counted 1.58
-million markers. The extraction now runs in a session of its own
-(`flow/extract.tcl`). Run so on route-10b (run eco-10b-04), the ECO's repair
-reached setup +5.9 ps and hold +5.1 ps on the extracted wires (149 buffers
-for slew, 9 for hold), and its route passed a DRT-1231 stop on the second
-attempt; but its first pass left 5,117 markers against the routed
-database's 99, on every layer, and 1,580 after its second, and the stage did
-not finish in the time at hand, so no layout with the ECO exists yet.
+The ECO stage repairs on the extracted route and routes what it changed. On
+route-11c it took setup from -50.1 to +7.6 ps and hold to +5.4 ps on the
+extracted wires, changing 28 cells. Its route had broken down twice before.
+First, OpenRCX rewrites the wires it extracts, so the extraction now runs in
+a session of its own (`flow/extract.tcl`). Second, a router session that
+reads the clock tree's nets already routed counts their pins against the
+tree's non-default rules: 1,116 spacing markers on M1 and M2 at untouched
+clock nets where the router's own check read none. The ECO's route now
+holds those nets to the LEF's spacing, as sign-off does. Its first pass then
+took 6.9 minutes instead of 27.9, and its second left 92 markers, 47 of
+them the route's own at the two channel mouths (run eco-11c-03). That
+attempt stopped in its third pass with DRT-1231 on a scan input of a
+register that the ECO had not touched, and the stage began its second
+attempt with that cell's nets taken out too; no layout with the ECO has
+reached sign-off yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -72,20 +76,20 @@ not finish in the time at hand, so no layout with the ECO exists yet.
 | Port registers' clock arrival after the tree | within 58.8 ps of the mean | 39.8 ps SS, 35.2 ps FF (placement parasitics) | route-11b, commit e6df175 |
 | Global route overflow | none | 0 (300 with the platform's 25 % reserve; route-10b: 744) | route-11b, commit e6df175 |
 | Setup and hold at global route | no violation | +12.9 ps and +8.1 ps | route-11b, commit e6df175 |
-| Detailed route | no marker | 56 router markers after the seventh pass, run stopped in its eighth and not saved (route-10b: 99 after its ninth and last) | route-11b, commit e6df175 |
-| Setup and hold, extracted, every mode and corner | no violation | setup -63.0 ps (func SS, a window's oldest flag to a clock gate's enable), hold -0.5 ps (func and shift FF); ECO skipped | sign-off run on route-10b, commit ac9ed0e |
-| Slew and capacitance | at most 320 ps, Liberty's limits | 348 pins over at SS, worst 463 ps (ECO skipped); no pin over its capacitance | sign-off run on route-10b, commit ac9ed0e |
-| Clock slew at registers | at most 60 ps at TT | 14 of 9,784 pins over, worst 67.2 ps (route-08: 89, 132.3 ps) | sign-off run on route-10b, commit ac9ed0e |
-| Port registers' clock arrival, extracted | within 58.8 ps of the mean | 46.1 ps SS, 48.8 ps FF | sign-off run on route-10b, commit ac9ed0e |
-| Clock skew on the extracted layout | at most 80 ps | 82.2 ps SS (fails), 75.3 ps FF (route-08: 110.8, 116.8) | `make clock-report-final` on route-10b, commit ac9ed0e |
-| LVS and DRC | clean, no class beyond a stock block's | 17 shorts; M4.S.2 10 and V4.S 2, all in the south band under channel B1 | sign-off run on route-10b, commit ac9ed0e |
-| Static IR drop (estimate) | at most 3 % | 2.61 % VDD, 2.48 % VSS (straps at 10.8 um) | sign-off run on route-10b, commit ac9ed0e |
-| Power on the workload (estimate) | none set | 91.69 mW at TT | sign-off run on route-10b, commit ac9ed0e |
+| Detailed route | no marker | 56 router markers after seven passes, 50 in sign-off's count, at channel B1's and A1's mouths (route-10b: 99) | route-11c, commit 1dfaf6d |
+| Setup and hold, extracted, every mode and corner | no violation | setup -50.1 ps (func SS, 4 fine clock gates' enables), hold +2.1 ps (FF); ECO skipped | sign-off run on route-11c, commit 040d9a0 |
+| Slew and capacitance | at most 320 ps, Liberty's limits | 4 pins over at SS, worst 342 ps (ECO skipped; route-10b: 348, 463 ps); no pin over its capacitance | sign-off run on route-11c, commit 040d9a0 |
+| Clock slew at registers | at most 60 ps at TT | 5 of 9,784 pins over, worst 63.5 ps (route-10b: 14, 67.2 ps) | sign-off run on route-11c, commit 040d9a0 |
+| Port registers' clock arrival, extracted | within 58.8 ps of the mean | 37.2 ps (own report: 33.7 ps SS, 38.8 ps FF) | sign-off run on route-11c, commit 040d9a0 |
+| Clock skew on the extracted layout | at most 80 ps | 63.7 ps SS, 64.6 ps FF (route-10b: 82.2, 75.3) | `scripts/clock_report.tcl` on route-11c's final layout, commit 040d9a0 |
+| LVS and DRC | clean, no class beyond a stock block's | 6 shorts at the router's markers; DRC clean (no class beyond a stock block's) | sign-off run on route-11c, commit 040d9a0 |
+| Static IR drop (estimate) | at most 3 % | 2.60 % VDD, 2.48 % VSS (straps at 10.8 um; map in `doc/images/ir_vdd.png`) | sign-off run on route-11c, commit 040d9a0 |
+| Power on the workload (estimate) | none set | 89.17 mW at TT | sign-off run on route-11c, commit 040d9a0 |
 | Idle power (estimate) | at most 15 % of the workload's | 9.30 % (2.399 of 25.795 mW) | `make idle-power` on route-10b, commit ac9ed0e |
 | Scan shift through every chain | 16 chains | 16 of 16, 9,784 flops | `make scan-shift` on route-10b, commit ac9ed0e |
 | SLVT share | at most 32 % of cells | 10.23 % of 55,323 | route-10b, commit ac9ed0e |
-| Mutants caught | 85 % and 70 % | 27 of 30 and 19 of 20 | sign-off run on route-10b, commit ac9ed0e |
-| Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | sign-off run on route-10b, commit ac9ed0e |
+| Mutants caught | 85 % and 70 % | 27 of 30 and 19 of 20 | sign-off run on route-11c, commit 040d9a0 |
+| Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | sign-off run on route-11c, commit 040d9a0 |
 | No control output unknown after reset | none | none | `make xcheck`, CI dry run of commit 391bae7 |
 | Writes visible after busy falls or after B | every case | 8 of 8 cases | bench `test=visibility`, CI dry run of commit 391bae7 |
 
