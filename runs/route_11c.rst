@@ -143,8 +143,65 @@ for its first three passes and routes only the others.
   elsewhere. The third pass then stopped the process with DRT-1231 on
   ``u_core0.u_write_buffer.slot1[110]``'s SI pin, a register that the ECO had
   not touched, and the stage began its second attempt with that cell's nets
-  taken out as well (``reports/eco_unwire.txt``). Where that attempt ended
-  is not part of this record.
+  taken out as well (``reports/eco_unwire.txt``: five nets, one of them
+  the register's clock leaf, 82 nets to route). The second attempt's route
+  reached no marker in six passes and 15.9 minutes:
+
+  =====  ========  =======
+  Pass   Markers   Minutes
+  =====  ========  =======
+  1      751       7.0
+  2      91        7.6
+  3      78        0.4
+  4      2         0.7
+  5      2         0.1
+  6      0         0.2
+  =====  ========  =======
+
+  The passes from the fourth on, which may move untouched nets, cleared the
+  route's own 56 markers at the channel mouths as well. The stage took 37
+  minutes in all, with both attempts' repair and track assignment. The final
+  database's own report, on its extraction, reads setup +6.4 ps and hold
+  +5.5 ps.
+
+Sign-off with the ECO
+---------------------
+
+``make gds`` built the fill, the final database and the GDS from the ECO's
+database, and ``signoff run signoff/l2x_slice.toml -j 10 --record`` ran on
+``build/l2x_slice`` twice (``runs/signoff.rst``). The first failed routing,
+LVS, slack and electrical only on their pending rows, since nothing failed
+under them any more; the second, with those rows removed, ended
+``SIGNOFF OPEN l2x_slice (not signed off): 27 passed; open: clocks``.
+
+========================================  =======================  =======================
+Figure                                    Route-11c, ECO skipped   Route-11c with the ECO
+========================================  =======================  =======================
+Router markers (sign-off's count)         56 (50)                  0 (0)
+LVS shorts                                6                        none
+DRC classes beyond a stock block's        none                     none
+Setup, worst over modes and corners       -50.1 ps, 4 endpoints    +7.8 ps
+Hold, worst over modes and corners        +2.1 ps                  +1.6 ps
+Slew over 320 ps at SS                    4 pins, worst 342 ps     none
+Clock slew over 60 ps at TT               5 pins, worst 63.5 ps    5 pins, worst 63.5 ps
+Skew, own report, SS / FF                 63.7 / 64.6 ps           64.5 / 65.2 ps
+Port registers from the mean, SS / FF     33.7 / 38.8 ps           33.8 / 39.2 ps
+Static drop, VDD / VSS (estimate)         2.60 / 2.48 %            2.60 / 2.48 %
+Power on the workload, TT (estimate)      89.17 mW                 89.17 mW
+Idle power, share of the workload's       not run                  8.52 %
+Scan shift                                16 of 16 chains          16 of 16 chains
+SLVT share                                not run                  10.42 % of 55,137 cells
+Wire length                               901,052 um               901,222 um
+========================================  =======================  =======================
+
+The own checks ran on the final database with the ECO: ``make
+power-sources-check``, ``make scan-shift``, ``make idle-power``,
+``scripts/utilization.tcl`` on ``3_3_gpl.odb`` (42.17 %, as route-11b),
+``scripts/slvt_share.tcl`` and ``make clock-report-final``, all passing, and
+``make views`` wrote the 12 hand-off views. The clock slew misses are
+leaves of the window registers' tree that the ECO's repeaters, which start
+at 75 ps at SS, did not reach (65.5 ps at SS on the worst leaf). The ECO
+stage took 37 minutes, fill and GDS 4, the sign-off run 22.
 
 What this run decided and what it did not
 -----------------------------------------
@@ -156,9 +213,15 @@ What this run decided and what it did not
 * With the room in the bands and the repair margins, the layout passes DRC,
   hold, skew and port skew at sign-off, and slew nearly so (4 pins).
 * The ECO's route now works as an incremental route: with the guides kept
-  and the clock nets held to the LEF's spacing, its first pass takes 7
-  minutes and its second leaves 92 markers. Not decided: whether its later
-  passes clear the rest, and whether DRT-1231 on untouched registers recurs.
-* Setup misses only at the fine clock gates' enables, by the clock that the
-  gating check loses to the tree (198 ps on the worst); cloning the gates
-  to their leaves remains the fix to make.
+  and the clock nets held to the LEF's spacing, it routed the changes and
+  cleared the detailed route's last 56 markers in 16 minutes. DRT-1231 on
+  an untouched register came back once, and the stage's second attempt
+  passed it as designed.
+* Without the ECO, setup misses only at the fine clock gates' enables, by
+  the clock that the gating check loses to the tree (198 ps on the worst).
+  The ECO's sizing closes it with 7.8 ps to spare, so cloning the gates to
+  their leaves is a margin to gain, not a miss to fix.
+* Clock slew at TT is the one check left at sign-off. The ECO's leaf
+  repeaters start at 75 ps at SS, and the worst leaf reads 65.5 ps at SS and
+  63.5 ps at TT, so the limit that starts them has to follow the TT target.
+  Not run: ``make signoff`` from a clean checkout.

@@ -3,6 +3,29 @@ Sign-off runs
 
 ``runs/signoff.csv`` holds the figures of the latest recorded run.
 
+Sign-off runs on route-11c with the ECO
+---------------------------------------
+
+The fourth and fifth whole ``signoff run`` of the base revision, both modes
+at every corner, on run route-11c's layout after the ECO stage (run
+eco-11c-03, ``runs/route_11c.rst``), from ``build/l2x_slice``. The first
+(``-j 10 --record``, 22 minutes) ended
+
+.. code-block:: text
+
+   SIGNOFF FAIL l2x_slice (not signed off): 23 passed; failed: routing, lvs, slack, electrical; open: clocks
+
+and routing, LVS, slack and electrical failed only on their pending rows,
+since nothing failed under them any more. With those four rows removed
+(commit 5945b8a) the second run (23 minutes) ended
+
+.. code-block:: text
+
+   SIGNOFF OPEN l2x_slice (not signed off): 27 passed; open: clocks
+
+Clock slew at TT is the one check left: 5 of 9,784 register clock pins over
+60 ps, worst 63.5 ps at ``u_spine.port[3].u_window.slot[1].wdata_q[124]``.
+
 Sign-off run on route-11c
 -------------------------
 

@@ -364,12 +364,12 @@ reached.
      - `route_11c.rst`
    * - eco-11c-03
      - 832f582
-     - As eco-11c-02 with a bound of six passes; the first attempt stopped in the third pass with DRT-1231 on an untouched register's SI pin, and the second attempt was still running when this record was written
-     - +7.6 (repair's estimate)
+     - As eco-11c-02 with a bound of six passes; the first attempt stopped in the third pass with DRT-1231 on an untouched register's SI pin, the second routed to no marker in six passes (15.9 minutes); fill, GDS and the whole sign-off (``SIGNOFF OPEN``, 27 passed, clock slew at TT open)
+     - +7.8 (sign-off)
+     - 0
+     - +1.6 (sign-off, FF)
      - \-
-     - +5.4 (repair's estimate)
-     - \-
-     - 729 after the first pass, 92 after the second
+     - 0 router markers (first attempt: 729, 92; second: 751, 91, 78, 2, 2, 0); DRC and LVS clean
      - 44,609
-     - \-
+     - 8,526 (final)
      - `route_11c.rst`

@@ -9,7 +9,7 @@ request windows, and two 128-bit crossbars move data between the five ports
 and the eight banks. Four `fakeregfile_64x64` macros hold the walkers'
 pending-request queues.
 
-![Routed slice of run route-11c (56 router markers left, ECO skipped): bank and queue macros, channels, spine and the M5 to M7 wiring](doc/images/layout.png)
+![Routed slice of run route-11c with the ECO (no router marker): bank and queue macros, channels, spine and the M5 to M7 wiring](doc/images/layout.png)
 
 The design is flat. It ships in two revisions in the same outline and pins:
 the base revision, built from the frozen RTL, and the final revision, which
@@ -28,41 +28,38 @@ core of 120.42 x 243.0 um. Both figures are goals of the locked limits.
 ### Base revision
 
 The latest whole sign-off run, both modes at every corner, is recorded in
-`runs/signoff.csv` on run route-11c's layout with the ECO stage skipped
-(`runs/route_11c.rst`, `runs/signoff.rst`): `SIGNOFF FAIL`, 19 checks passed.
-Routing (56 router markers, 50 in sign-off's count), LVS (6 shorts at the
-same markers), slack (setup -50.1 ps at func SS on four fine clock gates'
-enables), clock slew at TT (5 pins, worst 63.5 ps) and slew (4 pins at SS,
-worst 342 ps) stay open in `signoff/pending`. DRC passed, with no rule class
-beyond a stock block's, as did hold at every corner. The size, equiv and
-gatesim checks stopped because the layout folder lacked the synthesized
-netlist, and passed when run again with it. The run started from the saved
-stage databases; `make signoff` from a clean checkout has not been run.
+`runs/signoff.csv` on run route-11c's layout with the ECO stage (run
+eco-11c-03, commit 5945b8a; `runs/route_11c.rst`, `runs/signoff.rst`):
+`SIGNOFF OPEN`, 27 checks passed. Every check passes but one, clock slew at
+TT at 5 of 9,784 register clock pins (worst 63.5 ps against 60 ps), which
+stands open in `signoff/pending`. Routing
+(no router marker), DRC (no rule class beyond a stock block's), LVS, setup
+and hold at every mode and corner, slew, skew and the static drop pass. The
+run started from the saved stage databases; `make signoff` from a clean
+checkout has not been run.
 
 Route-11c is route-11's layout (`runs/route_11.rst`: partial blockages over
 the core bands at global placement, BUFx16f as the tree's root buffer, a
 35 % slew margin at global route) routed in detail on 12 threads in seven
 passes, 2 hours 39 minutes. It left 56 markers, the same count as route-11b
-at every pass, in two spots at channel B1's and channel A1's mouths into the
-spine, where the platform's 25 % reference map also overflows. The own clock
-report on its extracted layout passes at both corners (skew 63.7 ps at SS,
-64.6 ps at FF).
+at every pass, at channel B1's and channel A1's mouths into the spine,
+where the platform's 25 % reference map also overflows. Signed off without
+the ECO stage, it failed routing, LVS (6 shorts at those markers), setup
+(-50.1 ps at four fine clock gates' enables) and slew (4 pins).
 
 The ECO stage repairs on the extracted route and routes what it changed. On
 route-11c it took setup from -50.1 to +7.6 ps and hold to +5.4 ps on the
 extracted wires, changing 28 cells. Its route had broken down twice before.
-First, OpenRCX rewrites the wires it extracts, so the extraction now runs in
-a session of its own (`flow/extract.tcl`). Second, a router session that
-reads the clock tree's nets already routed counts their pins against the
-tree's non-default rules: 1,116 spacing markers on M1 and M2 at untouched
-clock nets where the router's own check read none. The ECO's route now
-holds those nets to the LEF's spacing, as sign-off does. Its first pass then
-took 6.9 minutes instead of 27.9, and its second left 92 markers, 47 of
-them the route's own at the two channel mouths (run eco-11c-03). That
-attempt stopped in its third pass with DRT-1231 on a scan input of a
-register that the ECO had not touched, and the stage began its second
-attempt with that cell's nets taken out too; no layout with the ECO has
-reached sign-off yet.
+OpenRCX rewrites the wires it extracts, so the extraction runs in a session
+of its own (`flow/extract.tcl`). A router session that reads the clock
+tree's nets already routed counts their pins against the tree's
+non-default rules (1,116 spacing markers at untouched clock nets where the
+router's own check read none), so the ECO's route holds those nets to the
+LEF's spacing, as sign-off does. With every net's guides kept, the route
+then reached no marker in six passes and 16 minutes, clearing the
+detailed route's 56 as well, after one retry on DRT-1231 at an untouched
+register. The final database reads setup +6.4 ps and hold +5.5 ps in the
+flow's own report on its extraction, and +7.8 ps and +1.6 ps at sign-off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -76,20 +73,20 @@ reached sign-off yet.
 | Port registers' clock arrival after the tree | within 58.8 ps of the mean | 39.8 ps SS, 35.2 ps FF (placement parasitics) | route-11b, commit e6df175 |
 | Global route overflow | none | 0 (300 with the platform's 25 % reserve; route-10b: 744) | route-11b, commit e6df175 |
 | Setup and hold at global route | no violation | +12.9 ps and +8.1 ps | route-11b, commit e6df175 |
-| Detailed route | no marker | 56 router markers after seven passes, 50 in sign-off's count, at channel B1's and A1's mouths (route-10b: 99) | route-11c, commit 1dfaf6d |
-| Setup and hold, extracted, every mode and corner | no violation | setup -50.1 ps (func SS, 4 fine clock gates' enables), hold +2.1 ps (FF); ECO skipped | sign-off run on route-11c, commit 040d9a0 |
-| Slew and capacitance | at most 320 ps, Liberty's limits | 4 pins over at SS, worst 342 ps (ECO skipped; route-10b: 348, 463 ps); no pin over its capacitance | sign-off run on route-11c, commit 040d9a0 |
-| Clock slew at registers | at most 60 ps at TT | 5 of 9,784 pins over, worst 63.5 ps (route-10b: 14, 67.2 ps) | sign-off run on route-11c, commit 040d9a0 |
-| Port registers' clock arrival, extracted | within 58.8 ps of the mean | 37.2 ps (own report: 33.7 ps SS, 38.8 ps FF) | sign-off run on route-11c, commit 040d9a0 |
-| Clock skew on the extracted layout | at most 80 ps | 63.7 ps SS, 64.6 ps FF (route-10b: 82.2, 75.3) | `scripts/clock_report.tcl` on route-11c's final layout, commit 040d9a0 |
-| LVS and DRC | clean, no class beyond a stock block's | 6 shorts at the router's markers; DRC clean (no class beyond a stock block's) | sign-off run on route-11c, commit 040d9a0 |
-| Static IR drop (estimate) | at most 3 % | 2.60 % VDD, 2.48 % VSS (straps at 10.8 um; map in `doc/images/ir_vdd.png`) | sign-off run on route-11c, commit 040d9a0 |
-| Power on the workload (estimate) | none set | 89.17 mW at TT | sign-off run on route-11c, commit 040d9a0 |
-| Idle power (estimate) | at most 15 % of the workload's | 9.30 % (2.399 of 25.795 mW) | `make idle-power` on route-10b, commit ac9ed0e |
-| Scan shift through every chain | 16 chains | 16 of 16, 9,784 flops | `make scan-shift` on route-10b, commit ac9ed0e |
-| SLVT share | at most 32 % of cells | 10.23 % of 55,323 | route-10b, commit ac9ed0e |
-| Mutants caught | 85 % and 70 % | 27 of 30 and 19 of 20 | sign-off run on route-11c, commit 040d9a0 |
-| Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | sign-off run on route-11c, commit 040d9a0 |
+| Detailed route | no marker | none after the ECO's route (route-11c's own seven passes: 56, at channel B1's and A1's mouths) | route-11c and eco-11c-03, commit 5945b8a |
+| Setup and hold, extracted, every mode and corner | no violation | setup +7.8 ps at func SS, hold +1.6 ps at FF (without the ECO: setup -50.1 ps) | sign-off run on route-11c with the ECO, commit 5945b8a |
+| Slew and capacitance | at most 320 ps, Liberty's limits | no pin over (without the ECO: 4 pins, 342 ps; route-10b: 348, 463 ps) | sign-off run on route-11c with the ECO, commit 5945b8a |
+| Clock slew at registers | at most 60 ps at TT | 5 of 9,784 pins over, worst 63.5 ps (route-10b: 14, 67.2 ps) | sign-off run on route-11c with the ECO, commit 5945b8a |
+| Port registers' clock arrival, extracted | within 58.8 ps of the mean | 37.7 ps (own report: 33.8 ps SS, 39.2 ps FF) | sign-off run on route-11c with the ECO, commit 5945b8a |
+| Clock skew on the extracted layout | at most 80 ps | 64.5 ps SS, 65.2 ps FF (route-10b: 82.2, 75.3) | `make clock-report-final` on route-11c with the ECO, commit 5945b8a |
+| LVS and DRC | clean, no class beyond a stock block's | clean, no class beyond a stock block's (without the ECO: 6 shorts) | sign-off run on route-11c with the ECO, commit 5945b8a |
+| Static IR drop (estimate) | at most 3 % | 2.60 % VDD, 2.48 % VSS (straps at 10.8 um; map in `doc/images/ir_vdd.png`) | sign-off run on route-11c with the ECO, commit 5945b8a |
+| Power on the workload (estimate) | none set | 89.17 mW at TT | sign-off run on route-11c with the ECO, commit 5945b8a |
+| Idle power (estimate) | at most 15 % of the workload's | 8.52 % of the standard cells' power (1.937 of 22.730 mW) | `make idle-power` on route-11c with the ECO, commit 5945b8a |
+| Scan shift through every chain | 16 chains | 16 of 16, 9,784 flops | `make scan-shift` on route-11c with the ECO, commit 5945b8a |
+| SLVT share | at most 32 % of cells | 10.42 % of 55,137 | `scripts/slvt_share.tcl` on route-11c with the ECO, commit 5945b8a |
+| Mutants caught | 85 % and 70 % | 27 of 30 and 19 of 20 | sign-off run on route-11c with the ECO, commit 5945b8a |
+| Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | sign-off run on route-11c with the ECO, commit 5945b8a |
 | No control output unknown after reset | none | none | `make xcheck`, CI dry run of commit 391bae7 |
 | Writes visible after busy falls or after B | every case | 8 of 8 cases | bench `test=visibility`, CI dry run of commit 391bae7 |
 
