@@ -148,34 +148,61 @@ idle-power-selftest:
 	    print(f'idle ratio {good:.2f}% as built, {fault:.2f}% with every GATE_ENABLE bit held at 0'); sys.exit(fault <= good)"
 	echo "idle-power-selftest: the check failed on both planted faults and its ratio rose with the gates held open"
 
-# Rebuild every stage to GDS and the hand-off views, run the whole sign-off,
-# then the project's own checks on the final layout. Every check runs, and the
-# target fails at the end if any of them failed.
+# Rebuild every stage of both revisions to GDS and the hand-off views, run
+# the whole sign-off of each, then the project's own checks on each final
+# layout. Every check runs, and the target fails at the end if any of them
+# failed. signoff-base and mc-signoff run one revision each; the final
+# revision reads its pin placement from the base revision's views.
 SIGNOFF_THREADS ?= 8
 FINAL_DB := build/l2x_slice/6_final.odb
 FINAL_SPEF := build/l2x_slice/6_final.spef
 
-signoff: gds views
-	@mkdir -p build/ownchecks
+.PHONY: signoff-base mc-signoff
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed base"; \
+	$(MAKE) --no-print-directory mc-signoff || failed="$$failed final"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed on the revision(s):$$failed"; exit 1; fi; \
+	echo "signoff: both revisions' sign-off runs and own checks ended"
+
+# the sign-off run and every own check of one revision:
+# 1 layout folder, 2 sign-off configuration, 3 source tree (benches and
+# models), 4 own checks' folder, 5 RTL folder, 6 self-tests to run too,
+# 7 the make command that builds the revision's layout
+define revision_checks
+	@mkdir -p $(4)
 	@failed=""; \
 	run() { local name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
-	run signoff signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record; \
-	run power-sources $(MAKE) --no-print-directory power-sources-check; \
-	run xcheck $(MAKE) --no-print-directory xcheck xcheck-selftest; \
-	run visibility $(MAKE) --no-print-directory visibility-selftest; \
-	run scan-shift env SCAN_DB=$(FINAL_DB) $(MAKE) --no-print-directory scan-shift scan-shift-selftest; \
-	run idle-power env POWER_DB=$(FINAL_DB) POWER_SPEF=$(FINAL_SPEF) $(MAKE) --no-print-directory idle-power idle-power-selftest; \
-	run utilization env DB=build/l2x_slice/3_3_gpl.odb $(OPENROAD) scripts/utilization.tcl; \
-	run slvt-share env DB=$(FINAL_DB) $(OPENROAD) scripts/slvt_share.tcl; \
-	run skew $(MAKE) --no-print-directory clock-report-final; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off run and every own check ended"
+	run signoff signoff run $(2) -j $(SIGNOFF_THREADS) --record; \
+	run power-sources env POWER_SOURCES_DB=$(1)/2_5_pdn.odb POWER_SOURCES_OUT=$(4)/l2x_slice_power.toml \
+	    $(MAKE) --no-print-directory power-sources-check; \
+	run xcheck env XCHECK_RTL=$(5) XCHECK_OUT=$(4)/xcheck scripts/xcheck.sh; \
+	run scan-shift env SCAN_DB=$(1)/6_final.odb SCAN_LOG=$(1)/logs/gpl.log SCAN_SRC=$(3) SCAN_OUT=$(4)/scan \
+	    scripts/scan_shift.sh; \
+	run idle-power env POWER_DB=$(1)/6_final.odb POWER_SPEF=$(1)/6_final.spef POWER_SRC=$(3) POWER_OUT=$(4)/power \
+	    scripts/idle_power.sh; \
+	run utilization env DB=$(1)/3_3_gpl.odb $(OPENROAD) scripts/utilization.tcl; \
+	run slvt-share env DB=$(1)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl; \
+	run skew $(7) clock-report-final; \
+	for test in $(6); do run $$test $(MAKE) --no-print-directory $$test; done; \
+	if [ -n "$$failed" ]; then echo "signoff: $(1) failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(1): the sign-off run and every own check ended"
+endef
+
+# The self-tests run on the base revision's checks and their own cases.
+signoff-base: gds views
+	$(call revision_checks,build/l2x_slice,$(CONFIG),.,build/ownchecks,rtl,\
+	    xcheck-selftest visibility-selftest scan-shift-selftest idle-power-selftest,$(MAKE) --no-print-directory)
 
 # The committed feed points must match the power grid as built
-power-sources-check: build/l2x_slice/2_5_pdn.odb
-	@mkdir -p build/ownchecks
-	DB=$< OUT=build/ownchecks/l2x_slice_power.toml $(OPENROAD) scripts/power_sources.tcl
-	cmp build/ownchecks/l2x_slice_power.toml signoff/l2x_slice_power.toml || \
+POWER_SOURCES_DB ?= build/l2x_slice/2_5_pdn.odb
+POWER_SOURCES_OUT ?= build/ownchecks/l2x_slice_power.toml
+
+power-sources-check: $(POWER_SOURCES_DB)
+	@mkdir -p $(dir $(POWER_SOURCES_OUT))
+	DB=$< OUT=$(POWER_SOURCES_OUT) $(OPENROAD) scripts/power_sources.tcl
+	cmp $(POWER_SOURCES_OUT) signoff/l2x_slice_power.toml || \
 	    { echo "power-sources-check: signoff/l2x_slice_power.toml is stale; regenerate it with scripts/power_sources.tcl"; exit 1; }
 
 clean:

@@ -76,18 +76,22 @@ example::
 
 To list one edge, filter on the second field (``grep ' west '``). The same
 order is written as ``place_pin`` commands in ``views/l2x_slice_pins.tcl``.
-The floorplan stage writes it first, as ``build/l2x_slice/l2x_slice.pins.tcl``,
-and the final revision's pin stage reads that file (``PIN_ORDER``) in place of
-the pin constraints, so both revisions place the same pins.
+The base revision's pin stage places the pins from the pin constraints and
+writes them as ``build/l2x_slice/l2x_slice.pins.tcl``. The final revision's
+pin stage places no pin of its own: it reads the base revision's
+``views/l2x_slice_pins.tcl``, which ``make views`` writes from the base's
+final database, with the two supply pins left out (``PIN_ORDER``), since the
+power grid stage makes those. Both revisions therefore place the same pins.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the base revision to
-``build/l2x_slice/views/``. For the final revision, set ``FLOW_BUILD`` to its
-build folder and ``VIEWS_CONFIG`` to its sign-off configuration, from which the
-modes and their constraint files are taken. The views are build output and are
-never committed.
+``build/l2x_slice/views/``, and ``make mc-views`` those of the final revision
+to ``build/l2x_slice_mc/views/``, each with the modes and constraint files of
+its own sign-off configuration. ``make mc-views`` needs the base revision's
+views first, since its layout reads the base's pin placement. The views are
+build output and are never committed.
 
 ========================  =================================================================
 File                      Contents

@@ -224,6 +224,16 @@ plants a fault and must see the check fail.
      - ``make idle-power-selftest``: the idle window swapped for the
        workload's or missing, and the ratio must rise with every coarse gate
        held open
+   * - ``make signoff-base``, ``make mc-signoff``
+     - One revision each (``make signoff`` runs both): the whole sign-off
+       run with ``--record``, then the power feed points, ``xcheck`` on the
+       revision's RTL, ``scan-shift`` and ``idle-power`` on its final
+       database with its own bench copy (``SCAN_SRC``, ``POWER_SRC``),
+       utilization at global placement, SLVT share and the skew report on
+       the final layout. The final revision also compares its abstract with
+       the base's (``make lef-compare``)
+     - The base's run of the self-tests above, and
+       ``make lef-compare-selftest``
    * - ``make model``
      - Checks the Murphi ordering models with Rumur, for both revisions, and
        checks that each model variant with a rule taken out gives its

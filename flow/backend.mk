@@ -11,9 +11,15 @@ export FLOW_HOME NUM_CORES
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Route on 8 threads, one route at a time, because a flat route takes about
-# 20 GB at 8 threads
-ROUTE_THREADS ?= 8
+# Route on 12 threads, one route at a time, because a flat route takes
+# about 27 GB whatever the thread count (route-11c: 26.5 GB on 12 threads).
+# The router repeats its marker count exactly only at a fixed thread count,
+# and route-11c's layout routed to 56 markers in seven passes at 12 threads
+# with ROUTE_PASSES 6 (the router counts its passes from 0); the ECO stage
+# then routes its changes and those markers with the same bound.
+ROUTE_THREADS ?= 12
+ROUTE_PASSES ?= 6
+export ROUTE_PASSES
 ROUTE_LOCK := flock build/backend/route.lock
 
 .PHONY: cts clock-report clock-report-final route eco finish gds layout-image ir-image
@@ -74,10 +80,11 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract
 # fill, final database, DEF and netlist
 finish: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl
+# The stage writes the DEF, netlist and parasitics beside the database, so
+# they are one group of targets: a stream made from the DEF follows every
+# new final database.
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef &: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl
 	$(call flow_stage,finish)
-
-$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
 
 # stream with the platform's layer map; the memories ship no layout
 gds: $(FLOW_BUILD)/6_final.gds

@@ -75,12 +75,17 @@ global_route -start_incremental
 
 # Repeat long clock leaves
 # The clock tree's own sizing (flow/cts.tcl) leaves a few leaf nets whose
-# registers read over 75 ps of clock slew at SS: they run a long way, over
-# 100 um on some, to a handful of registers, behind the largest buffer
-# already. The loads of such a net that lie more than 15 um from its
-# driver are gathered into groups at most 15 um across, and each group gets
-# a buffer of its own at its centre, fed from the net.
-set leaf_slew_limit 75.0
+# registers read over 55 ps of clock slew at SS on the routed wires: they
+# run a long way, over 100 um on some, to a handful of registers, behind
+# the largest buffer already. The loads of such a net that lie more than
+# 15 um from its driver are gathered into groups at most 15 um across, and
+# each group gets a buffer of its own at its centre, fed from the net.
+# The limit is the tree's own leaf target at SS. Sign-off's clock slew
+# limit is 60 ps at TT, and on these wire-bound leaves TT reads only about
+# 3 % under SS: on route-11c with a limit of 75 ps here, one leaf
+# (clknet_4_10__leaf__39720_, BUFx16f, 18 registers up to 30 um away)
+# read 65.5 ps at SS and 63.5 ps at TT, and was left as it was.
+set leaf_slew_limit 55.0
 set repeat_reach 15.0
 set repeat_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]

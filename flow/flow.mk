@@ -8,7 +8,10 @@ FLOW_BUILD := build/l2x_slice
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 
-export FLOW_HOME NUM_CORES
+# The stage scripts read and write the databases in LAYOUT_DIR, so that a
+# make run with another FLOW_BUILD (the final revision's) lays out there.
+LAYOUT_DIR = $(FLOW_BUILD)
+export FLOW_HOME NUM_CORES LAYOUT_DIR
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given here.
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN.

@@ -58,3 +58,60 @@ $(MC_FLOW_BUILD)/1_synth.v: $(MC_SRC)/patch.applied flow/config.mk flow/synth.tc
 	$(MC_ORFS) clean_synth
 	$(MC_ORFS) synth
 	cp $(MC_FLOW_BUILD)/orfs/results/asap7/l2x_slice/base/1_2_yosys.v $@
+
+# Layout of the final revision
+# The base revision's stage scripts lay the final revision out in a build
+# folder of its own. The outline and macro places come from the same
+# floorplan inputs, and the pins stage places every pin as the base
+# revision's final database has it (the pin placement that make views
+# writes from it), with the supply pins left to the power grid stage. The
+# copy of that pin placement in the final revision's
+# folder is rewritten only when its content changes, so that a new base
+# layout with the same pins does not lay the final revision out again.
+MC_LAYOUT := build/l2x_slice_mc
+MC_BASE_PINS := build/l2x_slice/views/l2x_slice_pins.tcl
+MC_LAYOUT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(MC_LAYOUT) \
+    FLOW_RTL="$(sort $(wildcard $(MC_SRC)/rtl/*.v))" VIEWS_CONFIG=$(MC_CONFIG) \
+    PIN_ORDER=$(MC_LAYOUT)/base_pins.tcl
+
+.PHONY: mc-layout mc-gds mc-views mc-layout-inputs mc-force mc-signoff
+
+mc-layout-inputs: $(MC_LAYOUT)/1_synth.v $(MC_LAYOUT)/base_pins.tcl
+
+# In the final revision's own make run these two are its inputs, not targets.
+ifneq ($(FLOW_BUILD),$(MC_LAYOUT))
+$(MC_LAYOUT)/1_synth.v: $(MC_FLOW_BUILD)/1_synth.v
+	@mkdir -p $(MC_LAYOUT)
+	cp $< $@
+
+# The supply pins come from the power grid stage, as in the base revision,
+# so only the signal pins are taken. The base revision's views are not
+# rebuilt from here (make views builds them): the copy is checked at every
+# run and only a change of content lays the final revision out again.
+$(MC_LAYOUT)/base_pins.tcl: mc-force
+	@test -f $(MC_BASE_PINS) || { echo "mc-layout: no $(MC_BASE_PINS); make views writes it from the base revision's final database"; exit 1; }
+	@mkdir -p $(MC_LAYOUT)
+	grep -v -e '-pin_name VDD ' -e '-pin_name VSS ' $(MC_BASE_PINS) > $@.new
+	test $$(grep -c '^place_pin ' $@.new) -gt 0
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endif
+
+$(MC_LAYOUT)/2_3_pins.odb: $(MC_LAYOUT)/base_pins.tcl
+
+# every stage to global placement, to the final database, to the stream
+mc-layout: mc-layout-inputs
+	$(MC_LAYOUT_MAKE) place
+
+mc-gds: mc-layout-inputs
+	$(MC_LAYOUT_MAKE) gds
+
+mc-views: mc-layout-inputs
+	$(MC_LAYOUT_MAKE) views
+
+# the final revision's sign-off run and own checks on its final layout, and
+# the comparison of its abstract with the base revision's
+mc-signoff: mc-gds mc-views
+	$(call revision_checks,$(MC_LAYOUT),$(MC_CONFIG),$(MC_SRC),build/ownchecks/mc,$(MC_SRC)/rtl,\
+	    lef-compare lef-compare-selftest,$(MC_LAYOUT_MAKE))
+
+mc-force:

@@ -45,8 +45,6 @@ $(VIEWS_OUT)/l2x_slice_%.lib $(VIEWS_OUT)/l2x_slice_%.spef: $(VIEWS_BUILD)/6_fin
 	    $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_$*.log
 
 # constraints, one session a mode, on the final stage's parasitics
-$(VIEWS_BUILD)/6_final.spef: $(VIEWS_BUILD)/6_final.odb
-
 $(VIEWS_OUT)/l2x_slice_%.sdc: $(VIEWS_BUILD)/6_final.odb $(VIEWS_BUILD)/6_final.spef flow/views.tcl $(VIEWS_CONFIG) $(VIEWS_SDC_FILES)
 	@mkdir -p $(VIEWS_OUT) $(VIEWS_LOGS)
 	@test -n "$(call view_sdc,$*)" || { echo "views: no mode $* in $(VIEWS_CONFIG)"; exit 1; }

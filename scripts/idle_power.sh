@@ -10,6 +10,8 @@ fault=${POWER_FAULT:-}
 log_fault=${POWER_LOG_FAULT:-}
 reuse=${POWER_REUSE:-}
 threads=${POWER_THREADS:-3}
+# bench and memory models: this tree's, or the final revision's patched copy
+src=${POWER_SRC:-.}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 limit_pct=15
 period_ns=1.176
@@ -26,6 +28,7 @@ for tool in openroad verilator python3; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
 test -f "$database" || fail "no database $database"
+test -f "$src/tb/l2x_power_dump.sv" || fail "no bench in $src"
 if [ -n "$spef" ]; then
     test -f "$spef" || fail "no parasitics $spef"
 fi
@@ -65,8 +68,8 @@ EOF
     timeout 5400 verilator --binary --timing --trace --trace-underscore -j "$threads" \
         -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
         --top-module l2x_power_dump --Mdir "$out/obj" "$out/trace.vlt" \
-        tb/l2x_ref_model.sv tb/l2x_slice_tb.sv tb/l2x_power_dump.sv \
-        "$out/netlist.v" "$(realpath "$out/cells.v")" "$(realpath sim/fakeram_256x128.v)" "$(realpath sim/fakeregfile_64x64.v)" \
+        "$src/tb/l2x_ref_model.sv" "$src/tb/l2x_slice_tb.sv" "$src/tb/l2x_power_dump.sv" \
+        "$out/netlist.v" "$(realpath "$out/cells.v")" "$(realpath "$src/sim/fakeram_256x128.v")" "$(realpath "$src/sim/fakeregfile_64x64.v")" \
         > "$out/build.log" 2>&1 || { grep -m 10 "%Error" "$out/build.log" || tail -n 20 "$out/build.log"; fail "build failed"; }
 
     echo "power: simulating +test=workload at $period_ns ns"

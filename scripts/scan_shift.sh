@@ -8,6 +8,8 @@ stitch_log=${SCAN_LOG:-build/l2x_slice/logs/gpl.log}
 out=${SCAN_OUT:-build/ownchecks/scan}
 fault=${SCAN_FAULT:-}
 threads=${SCAN_THREADS:-3}
+# bench and memory models: this tree's, or the final revision's patched copy
+src=${SCAN_SRC:-.}
 chains=16
 margin=256
 
@@ -66,7 +68,7 @@ fi
 scripts/kit_cells.sh "$out/cells.v" || fail "no cell models"
 echo "scan: compiling with Icarus"
 timeout 900 iverilog -g2012 -o "$out/scan.vvp" -s l2x_scan_shift_tb \
-    tb/l2x_scan_shift_tb.v "$out/netlist.v" "$out/cells.v" sim/fakeram_256x128.v sim/fakeregfile_64x64.v \
+    "$src/tb/l2x_scan_shift_tb.v" "$out/netlist.v" "$out/cells.v" "$src/sim/fakeram_256x128.v" "$src/sim/fakeregfile_64x64.v" \
     > "$out/compile.log" 2>&1 || { tail -n 20 "$out/compile.log"; fail "compilation failed"; }
 
 # Shift the longest chain's length and a margin

@@ -1,11 +1,17 @@
 # Tournus-L2X slice, final revision (weight multicast)
-include = ["signoff/l2x_slice.limits.toml"]
+include = ["signoff/l2x_slice.limits.toml", "signoff/l2x_slice_power.toml"]
 design = "build/mc/design.json"
 patience = 4
 
-# the patched copy that make mc-src writes, and its synthesis
+[vars]
+layout = "build/l2x_slice_mc"
+
+# the patched copy that make mc-src writes, its synthesis, and the final
+# revision's layout (make mc-gds)
 [files]
 synth = "build/mc/l2x_slice/1_synth.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # bank SRAM: the kit's LEF and Liberty, the project's model (the kit's ORs writes)
 # the base revision's final layout fixes the outline, the pins and their order
@@ -65,7 +71,3 @@ reason = "reserved in WALK, and a stride's bit 11 changes no address modulo 2,04
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "exclusive access is not supported, so no response is EXOKAY"
-
-# The [frozen] table, which holds pins, pin order and outline to the base's
-# final database, and the layout files of this revision go here once the
-# base layout is final.

@@ -137,10 +137,11 @@ and power figure that passes through them is an estimate.
 | `make layout-image`, `make ir-image` | Pictures of the final stream (macros, regions, M5 to M7 wiring) and of the static drop of VDD from the sign-off run |
 | `make lef-compare` | Compares the two revisions' abstracts: outline, pin names, layers and places (`make lef-compare-selftest` shows it failing on a moved pin) |
 | `make visibility-selftest` | The write-visibility run on two planted faults, each of which must fail it |
-| `make signoff` | Every stage to GDS and the views, the whole `signoff run` with `--record`, then every own check on the final layout; it fails at the end if any check failed |
+| `make signoff` | Both revisions, the base first: every stage to GDS and the views, the whole `signoff run` with `--record`, then every own check on the final layout (`make signoff-base` and `make mc-signoff` run one revision each); it fails at the end if any check failed |
 | `make scan-shift`, `make idle-power` | Scan shift through every chain, and idle against workload power (each with a `-selftest` target that plants a fault) |
 | `make model` | The Murphi ordering models (outside CI; needs the `rumur` package) |
 | `make mc-src`, `make mc-bench`, `make mc-depths`, `make mc-bench-selftest`, `make mc-synth`, `make mc-ci` | The final revision: the patched copy of the frozen tree in `build/mc/src`, its bench under `signoff`, its run list at depths 1 to 3, its planted faults, its synthesis, and its CI checks |
+| `make mc-layout`, `make mc-gds`, `make mc-views` | The final revision's layout by the base's stage scripts in `build/l2x_slice_mc`, with the pin placement of the base revision's views: to the repaired placement, to the stream, and its hand-off views |
 
 `build/` is a scratch folder and is never committed. Each stage restarts from
 the previous stage's database.
