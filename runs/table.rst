@@ -373,3 +373,25 @@ reached.
      - 44,609
      - 8,526 (final)
      - `route_11c.rst`
+   * - mc-route-01
+     - working tree before 1838c8b
+     - Final revision laid out by make to global route (42,994 cells, 42.24 %); reference map; detailed route cut off in its first pass by a machine stop, nothing kept
+     - +9.3 (global route)
+     - 0
+     - +9.8 (global route)
+     - 0 (reference map: 192)
+     - 10,897 at 30 % of the first pass
+     - 42,994
+     - 7,219 (global placement)
+     - `mc_route_01.rst`
+   * - mc-route-02
+     - 1838c8b
+     - As mc-route-01 from an empty build folder, to global route; every figure repeated; detailed route not run
+     - +9.3 (global route)
+     - 0
+     - +9.8 (global route)
+     - 0 (reference map: 192)
+     - \-
+     - 42,994
+     - 7,219 (global placement)
+     - `mc_route_02.rst`
