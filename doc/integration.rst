@@ -26,9 +26,9 @@ and shape, so that you can swap one for the other without touching the top.
 SIZE, FOREIGN and ORIGIN, then every pin's DIRECTION, USE and each shape of
 each PORT) and fails naming each pin that differs. ``make lef-compare-selftest``
 shows it failing on a pair of small abstracts in which one pin has moved by
-one track. The final revision has not been laid out yet, so the comparison of
-the two revisions has not been run, and it fails until the final revision's
-LEF exists.
+one track. The final revision is laid out only to global route, so it has
+no abstract yet: the comparison of the two revisions has not been run, and
+it fails until the final revision's LEF exists.
 
 Outline and pins
 ----------------
@@ -162,10 +162,10 @@ read the netlist with its SPEF and ``l2x_slice_shift.sdc``.
 The arcs of the models start and end at the port registers, so none passes
 through a memory. The slack inside the slice does, and every timing figure of
 the slice that includes a bank or queue macro is an estimate, because their
-Liberty views are typical only. The latest layout, run route-10b, still has
-99 router markers and skipped the ECO stage. Its extracted setup slack is
--63.0 ps (func SS) and its hold slack -0.5 ps (func and shift FF), so views
-built from it serve early integration and are not a hand-off.
+Liberty views are typical only. The base revision's views come from run
+clean-01, whose whole sign-off passed: setup +15.3 ps at func SS and hold
++1.3 ps at FF, on the extracted layout. The final revision has no views
+yet.
 
 Power
 -----
@@ -173,19 +173,19 @@ Power
 =============================  ==============================  =========  ================
 Figure                         Base revision                   Run        Final revision
 =============================  ==============================  =========  ================
-Workload, total at TT          91.69 mW                        route-10b  Not yet measured
-Idle, standard cells at TT     2.399 mW, 9.30 % of 25.795 mW   route-10b  Not yet measured
-Static drop, VDD and VSS       2.61 % and 2.48 %               route-10b  Not yet measured
+Workload, total at TT          89.17 mW                        clean-01   Not yet measured
+Idle, standard cells at TT     1.934 mW, 8.51 % of 22.727 mW   clean-01   Not yet measured
+Static drop, VDD and VSS       2.60 % and 2.48 %               clean-01   Not yet measured
 =============================  ==============================  =========  ================
 
 Every figure in the table is an estimate, because the banks' and queues'
 power comes from their typical-only views and the stated powers below. The
-workload figure is from the sign-off power check on run route-10b. The idle
-figure is from ``make idle-power`` on route-10b's final database, with its
+workload figure is from the sign-off power check of run clean-01. The idle
+figure is from ``make idle-power`` on clean-01's final database, with its
 clock tree and extracted wires, and compares the standard-cell power of the
 idle window with that of the workload. The drop is from the sign-off ir check
-on route-10b, whose M5 and M6 straps are 10.8 um apart. Route-08's grid at
-5.4 um read 1.764 % and 1.340 %.
+of clean-01, whose M5 and M6 straps are 10.8 um apart; its worst point is at
+core 1's queue macro. Route-08's grid at 5.4 um read 1.764 % and 1.340 %.
 
 The block's supplies are ``VDD`` and ``VSS``. The grid has M1 and M2 rails,
 M5 and M6 straps at a 10.8 um pitch, and M7 straps at a 10.8 um pitch that

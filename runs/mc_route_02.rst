@@ -16,7 +16,10 @@ make targets of commit 1838c8b, beside the base revision's clean run
 The base's views did not exist yet, so the pin placement came from the
 base revision's pin stage (``build/l2x_slice/l2x_slice.pins.tcl``, written
 by ``flow/pins.tcl`` in the same clean run) rather than from
-``views/l2x_slice_pins.tcl``; no later stage moves a pin. The global route
+``views/l2x_slice_pins.tcl``; no later stage moves a pin. Once the base's
+views were written (clean-01, 14:52), the two files held the same 1,855
+signal pins with the same names, layers and places; the pin stage's file
+adds ``-force_to_die_boundary`` to each line and the views' file does not. The global route
 ran outside the route lock, beside the base's detailed route.
 
 =============================================  ===================  ===================

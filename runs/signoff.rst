@@ -3,6 +3,44 @@ Sign-off runs
 
 ``runs/signoff.csv`` holds the figures of the latest recorded run.
 
+Sign-off run of clean-01
+------------------------
+
+The sixth whole ``signoff run`` of the base revision, both modes at every
+corner, run by ``make signoff-base`` (``signoff run signoff/l2x_slice.toml -j
+8 --record``) at commit 1838c8b on the layout that the same make run built
+from an empty build folder (run clean-01, ``clean_01.rst``). It took 19.8
+minutes, from 14:57:09 to 15:16:56, and ended
+
+.. code-block:: text
+
+   SIGNOFF PASS l2x_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The items nearest their limits:
+
+.. code-block:: text
+
+   setup/func/SS      0.015269 ns (at least 0), u_spine.port[1].u_window.oldest[0]$_SDFF_PN0_/QN to _74923_/ENA
+   hold/func/SS       0.019058 ns (at least 0), u_core1.u_decoder.held_data[20]$_DFFE_PP_/QN to u_core1.u_walker.last[3]$_DFFE_PP_/SI
+   hold/func/FF       0.001256 ns (at least 0), scan_in[1] to u_spine.pair[3].bank[7].u_bank_ctrl.request_wdata[52]$_DFFE_PP_/SI
+   slew/func/TT       44.21 ps (at most 60), u_spine.port[2].u_window.slot[1].wdata_q[121]$_DFFE_PP_/CLK; 0 of 9784 pins over
+   port_skew/func/FF  0.034556 ns (at most 0.0588), u_core1.busy$_SDFF_PN0_/CLK at 0.2521, mean 0.2176; 0 of 2581 port registers over
+   slew/func/SS       0 pins over; worst place7727/A 0.2827 ns (at most 0.32)
+   drop/VDD           2.6037 % (at most 3), 18.2 mV at u_core1.u_queue.u_ram.u_macro (5.26, 191.904)
+   drop/VSS           2.4763 % (at most 3), 17.3 mV at u_core1.u_queue.u_ram.u_macro (5.26, 191.904)
+   routing            0 of 56746 signal nets open, 0 violations, 0 shorts
+   drc                ran 258 rules; 0 violations (28312 markers in 15 rules that stock blocks break too)
+   lvs                0 shorts, 0 of 56748 nets open
+   power              89.17 mW on the run test=workload, mode func, corner TT
+
+Hold at FF, recorded as ``hold_slack_ns``, is +1.3 ps from a scan input
+port, the smallest margin of the run. The drc check ran its deck on 65 of the die's 325
+windows; the other windows were not checked. Clock slew at TT, the one check that the
+runs on route-11c left open, passes with 16 ps to spare: the ECO stage's
+leaf repeaters now start at 55 ps at SS and took the one leaf that read
+65.7 ps at SS to 47.6 ps (``clean_01.rst``).
+
+
 Sign-off runs on route-11c with the ECO
 ---------------------------------------
 

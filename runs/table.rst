@@ -395,3 +395,14 @@ reached.
      - 42,994
      - 7,219 (global placement)
      - `mc_route_02.rst`
+   * - clean-01
+     - 1838c8b
+     - ``make signoff-base`` from an empty build folder: every stage, route on 12 threads in seven passes (39,143 ... 21 markers, 2 h 31 min), ECO (3 clock repeaters, 21 cells; DRT-1231 once, second attempt to no marker), fill, GDS, views, the whole sign-off (``SIGNOFF PASS``, 28 passed) and every own check
+     - +15.3 (sign-off)
+     - 0
+     - +1.3 (sign-off, FF)
+     - 0 (committed reserve)
+     - 0 router markers after the ECO; DRC and LVS clean
+     - 44,609
+     - 8,527 (final)
+     - `clean_01.rst`

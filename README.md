@@ -9,7 +9,7 @@ request windows, and two 128-bit crossbars move data between the five ports
 and the eight banks. Four `fakeregfile_64x64` macros hold the walkers'
 pending-request queues.
 
-![Routed slice of run route-11c with the ECO (no router marker): bank and queue macros, channels, spine and the M5 to M7 wiring](doc/images/layout.png)
+![Routed slice of run clean-01 after the ECO stage (no router marker, SIGNOFF PASS): bank and queue macros, channels, spine and the M5 to M7 wiring](doc/images/layout.png)
 
 The design is flat. It ships in two revisions in the same outline and pins:
 the base revision, built from the frozen RTL, and the final revision, which
@@ -17,8 +17,15 @@ adds weight multicast as a patch to that RTL (`eco/multicast.patch`).
 
 ## Status
 
-Neither revision is signed off. Figures below name their run (records in
-`runs/`) and the commit that holds them.
+The base revision is signed off: `make signoff-base` built every stage from
+an empty build folder to the GDS and the hand-off views at commit 1838c8b
+(run clean-01, `runs/clean_01.rst`), and its whole `signoff run`, both modes
+at every corner, ended `SIGNOFF PASS` with 28 checks passed
+(`runs/signoff.rst`, `runs/signoff.csv`); every own check on its final
+layout passed. The final revision is not signed off: it is laid out only to
+global route, so `make signoff`, which runs both revisions, has not run
+whole, and release 1.0 is not marked. Figures below name their run (records in `runs/`) and the
+commit that holds them.
 
 RTL freeze of the base revision is at commit 7843cb7. After freeze an RTL
 change needs a reason from a report, a review or a failing test. The outline
@@ -27,80 +34,70 @@ core of 120.42 x 243.0 um. Both figures are goals of the locked limits.
 
 ### Base revision
 
-The latest whole sign-off run, both modes at every corner, is recorded in
-`runs/signoff.csv` on run route-11c's layout with the ECO stage (run
-eco-11c-03, commit 5945b8a; `runs/route_11c.rst`, `runs/signoff.rst`):
-`SIGNOFF OPEN`, 27 checks passed. Every check passes but one, clock slew at
-TT at 5 of 9,784 register clock pins (worst 63.5 ps against 60 ps), which
-stands open in `signoff/pending`. Routing
-(no router marker), DRC (no rule class beyond a stock block's), LVS, setup
-and hold at every mode and corner, slew, skew and the static drop pass. The
-run started from the saved stage databases; `make signoff` from a clean
-checkout has not been run.
+Run clean-01 is `make signoff-base` from an empty build folder, started at
+11:15 and ended at 15:49 on this machine's 15 cores: 27 minutes to
+global route, 2 hours 31 minutes of detailed routing on 12 threads (seven
+passes, 21 markers left at channel B1's mouth into the spine and near
+x 56 um, y 139 um), 36 minutes for the ECO stage, then finish, GDS and
+views, 20 minutes of sign-off and about half an hour of own checks. Its
+floorplan and settings are route-11's (`runs/route_11.rst`: partial
+blockages over the core bands at global placement, BUFx16f as the tree's
+root buffer, a 35 % slew margin at global route), and every figure up to
+global route repeats route-11b's.
 
-Route-11c is route-11's layout (`runs/route_11.rst`: partial blockages over
-the core bands at global placement, BUFx16f as the tree's root buffer, a
-35 % slew margin at global route) routed in detail on 12 threads in seven
-passes, 2 hours 39 minutes. It left 56 markers, the same count as route-11b
-at every pass, at channel B1's and channel A1's mouths into the spine,
-where the platform's 25 % reference map also overflows. Signed off without
-the ECO stage, it failed routing, LVS (6 shorts at those markers), setup
-(-50.1 ps at four fine clock gates' enables) and slew (4 pins).
-
-The ECO stage repairs on the extracted route and routes what it changed. On
-route-11c it took setup from -50.1 to +7.6 ps and hold to +5.4 ps on the
-extracted wires, changing 28 cells. Its route had broken down twice before.
-OpenRCX rewrites the wires it extracts, so the extraction runs in a session
-of its own (`flow/extract.tcl`). A router session that reads the clock
-tree's nets already routed counts their pins against the tree's
-non-default rules (1,116 spacing markers at untouched clock nets where the
-router's own check read none), so the ECO's route holds those nets to the
-LEF's spacing, as sign-off does. With every net's guides kept, the route
-then reached no marker in six passes and 16 minutes, clearing the
-detailed route's 56 as well, after one retry on DRT-1231 at an untouched
-register. The final database reads setup +6.4 ps and hold +5.5 ps in the
-flow's own report on its extraction, and +7.8 ps and +1.6 ps at sign-off.
+The ECO stage repairs on the extracted route and routes what it changed.
+It added three repeaters to the one clock leaf that read over 55 ps of
+slew at SS, and 12 buffers and 8 resized cells that took setup from -44.7 ps
+to +7.4 ps in its own estimate. Its route stopped once with DRT-1231 on an
+untouched register in core 0's write buffer, as on every attempt on
+route-11c; the stage's second attempt routed that register's nets afresh
+and reached no marker in six passes and 15 minutes, clearing the detailed
+route's 21 as well.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core requests accepted per cycle, workload | at least 3.5 | 3.910 | bench `test=workload` at depth 2, CI dry run of commit 391bae7 |
-| Unloaded read latency | at most 6 cycles | 5 | bench `test=latency`, CI dry run of commit 391bae7 |
-| Cells, scan netlist at global placement | about 48,000 | 44,609 (WINDOW_DEPTH 2; route-10: 44,881) | route-11, commit e6df175 |
-| Utilization at global placement | 43 % at freeze | 42.17 % (7,207.3 um2 of cells; route-10: 42.33 %) | route-11, commit e6df175 |
-| Outline | upright 2:1, 30,040 to 30,060 um2 | die 122.58 x 245.16 um, 30,051.7 um2 | `flow/floorplan_inputs.tcl` |
-| Hold buffers after the tree | none set | 4,388 (route-10b: 4,833) | route-11b, commit e6df175 |
-| Clock skew, registers, after the tree | at most 80 ps | 70.7 ps SS, 54.7 ps FF (placement parasitics) | route-11b, commit e6df175 |
-| Port registers' clock arrival after the tree | within 58.8 ps of the mean | 39.8 ps SS, 35.2 ps FF (placement parasitics) | route-11b, commit e6df175 |
-| Global route overflow | none | 0 (300 with the platform's 25 % reserve; route-10b: 744) | route-11b, commit e6df175 |
-| Setup and hold at global route | no violation | +12.9 ps and +8.1 ps | route-11b, commit e6df175 |
-| Detailed route | no marker | none after the ECO's route (route-11c's own seven passes: 56, at channel B1's and A1's mouths) | route-11c and eco-11c-03, commit 5945b8a |
-| Setup and hold, extracted, every mode and corner | no violation | setup +7.8 ps at func SS, hold +1.6 ps at FF (without the ECO: setup -50.1 ps) | sign-off run on route-11c with the ECO, commit 5945b8a |
-| Slew and capacitance | at most 320 ps, Liberty's limits | no pin over (without the ECO: 4 pins, 342 ps; route-10b: 348, 463 ps) | sign-off run on route-11c with the ECO, commit 5945b8a |
-| Clock slew at registers | at most 60 ps at TT | 5 of 9,784 pins over, worst 63.5 ps (route-10b: 14, 67.2 ps) | sign-off run on route-11c with the ECO, commit 5945b8a |
-| Port registers' clock arrival, extracted | within 58.8 ps of the mean | 37.7 ps (own report: 33.8 ps SS, 39.2 ps FF) | sign-off run on route-11c with the ECO, commit 5945b8a |
-| Clock skew on the extracted layout | at most 80 ps | 64.5 ps SS, 65.2 ps FF (route-10b: 82.2, 75.3) | `make clock-report-final` on route-11c with the ECO, commit 5945b8a |
-| LVS and DRC | clean, no class beyond a stock block's | clean, no class beyond a stock block's (without the ECO: 6 shorts) | sign-off run on route-11c with the ECO, commit 5945b8a |
-| Static IR drop (estimate) | at most 3 % | 2.60 % VDD, 2.48 % VSS (straps at 10.8 um; map in `doc/images/ir_vdd.png`) | sign-off run on route-11c with the ECO, commit 5945b8a |
-| Power on the workload (estimate) | none set | 89.17 mW at TT | sign-off run on route-11c with the ECO, commit 5945b8a |
-| Idle power (estimate) | at most 15 % of the workload's | 8.52 % of the standard cells' power (1.937 of 22.730 mW) | `make idle-power` on route-11c with the ECO, commit 5945b8a |
-| Scan shift through every chain | 16 chains | 16 of 16, 9,784 flops | `make scan-shift` on route-11c with the ECO, commit 5945b8a |
-| SLVT share | at most 32 % of cells | 10.42 % of 55,137 | `scripts/slvt_share.tcl` on route-11c with the ECO, commit 5945b8a |
-| Mutants caught | 85 % and 70 % | 27 of 30 and 19 of 20 | sign-off run on route-11c with the ECO, commit 5945b8a |
-| Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | sign-off run on route-11c with the ECO, commit 5945b8a |
-| No control output unknown after reset | none | none | `make xcheck`, CI dry run of commit 391bae7 |
-| Writes visible after busy falls or after B | every case | 8 of 8 cases | bench `test=visibility`, CI dry run of commit 391bae7 |
+| Core requests accepted per cycle, workload | at least 3.5 | 3.910 | sign-off run of clean-01, commit 1838c8b |
+| Unloaded read latency | at most 6 cycles | 5 | sign-off run of clean-01, commit 1838c8b |
+| Cells, scan netlist at global placement | about 48,000 | 44,609 (WINDOW_DEPTH 2) | `scripts/utilization.tcl` in clean-01, commit 1838c8b |
+| Utilization at global placement | 43 % at freeze | 42.17 % (7,207.3 um2 of cells) | `scripts/utilization.tcl` in clean-01, commit 1838c8b |
+| Outline | upright 2:1, 30,040 to 30,060 um2 | die 122.58 x 245.16 um, 30,051.7 um2 | sign-off run of clean-01 (goals), commit 1838c8b |
+| Hold buffers after the tree | none set | 4,388 | clean-01, commit 1838c8b |
+| Clock skew, registers, after the tree | at most 80 ps | 70.7 ps SS, 54.7 ps FF (placement parasitics) | route-11b, commit e6df175 (not run in clean-01) |
+| Port registers' clock arrival after the tree | within 58.8 ps of the mean | 39.8 ps SS, 35.2 ps FF (placement parasitics) | route-11b, commit e6df175 (not run in clean-01) |
+| Global route overflow | none | 0 (300 with the platform's 25 % reserve, route-11b) | clean-01, commit 1838c8b |
+| Setup and hold at global route | no violation | +12.9 ps and +8.1 ps | clean-01, commit 1838c8b |
+| Detailed route | no marker | none after the ECO's route (the route's own seven passes: 21) | clean-01, commit 1838c8b |
+| Setup and hold, extracted, every mode and corner | no violation | setup +15.3 ps at func SS, hold +1.3 ps at FF | sign-off run of clean-01, commit 1838c8b |
+| Slew and capacitance | at most 320 ps, Liberty's limits | no pin over (worst 282.7 ps at SS) | sign-off run of clean-01, commit 1838c8b |
+| Clock slew at registers | at most 60 ps at TT | no pin over, worst 44.2 ps (route-11c with the ECO: 5 pins, 63.5 ps) | sign-off run of clean-01, commit 1838c8b |
+| Port registers' clock arrival, extracted | within 58.8 ps of the mean | 34.6 ps at FF (own report: 33.7 ps SS, 35.8 ps FF) | sign-off run and `make clock-report-final` of clean-01, commit 1838c8b |
+| Clock skew on the extracted layout | at most 80 ps | 74.2 ps SS, 61.6 ps FF | `make clock-report-final` in clean-01, commit 1838c8b |
+| LVS and DRC | clean, no class beyond a stock block's | clean, no class beyond a stock block's (deck on 65 of 325 windows) | sign-off run of clean-01, commit 1838c8b |
+| Static IR drop (estimate) | at most 3 % | 2.60 % VDD, 2.48 % VSS (straps at 10.8 um; map in `doc/images/ir_vdd.png`) | sign-off run of clean-01, commit 1838c8b |
+| Power on the workload (estimate) | none set | 89.17 mW at TT | sign-off run of clean-01, commit 1838c8b |
+| Idle power (estimate) | at most 15 % of the workload's | 8.51 % of the standard cells' power (1.934 of 22.727 mW) | `make idle-power` in clean-01, commit 1838c8b |
+| Scan shift through every chain | 16 chains | 16 of 16, 9,784 flops | `make scan-shift` in clean-01, commit 1838c8b |
+| SLVT share | at most 32 % of cells | 10.40 % of 55,141 | `scripts/slvt_share.tcl` in clean-01, commit 1838c8b |
+| Mutants caught | 85 % and 70 % | 27 of 30 and 19 of 20 | sign-off run of clean-01, commit 1838c8b |
+| Coverage, lines and branches | 90 % | 100 % lines, 226 of 227 branches | sign-off run of clean-01, commit 1838c8b |
+| No control output unknown after reset | none | none | `make xcheck` in clean-01, commit 1838c8b |
+| Writes visible after busy falls or after B | every case | 8 of 8 cases | sign-off run of clean-01 (bench), commit 1838c8b |
 
 ### Final revision
 
 The final revision's RTL, bench cases and run list are in
 `eco/multicast.patch`, which `make mc-src` applies to a copy of commit
-7843cb7. Its function checks run in CI. It was placed and routed globally in
-the base's outline and pins (`runs/mc_place_01.rst`), and again in route-11's
-floorplan settings (`runs/mc_place_02.rst`), and is not yet routed in detail
-or signed off. The review of the change added rows R17 and R18 to
-`doc/design_review.rst`, and both are fixed. The placement runs used the
-patch from before the R18 fix, which clears the waiting-read mark at window
-entry and takes 1,231 cells off the first synthesis.
+7843cb7. Its function checks run in CI. `make mc-layout` lays it out by the
+base's stage scripts in `build/l2x_slice_mc`, with the base's outline, macro
+places and pins. Run mc-route-02 (`runs/mc_route_02.rst`) did so from an
+empty build folder to global route, repeating every figure of mc-route-01,
+whose detailed route a machine stop cut off in its first pass
+(`runs/mc_route_01.rst`). It is not yet routed in detail or signed off
+(`signoff/pending`, row `mc_layout`): one detailed route holds about 27 GB,
+so the final revision's route waits for the base's to end. The review of
+the change added rows R17 and R18 to `doc/design_review.rst`, and both are
+fixed; the R18 fix clears the waiting-read mark at window entry and takes
+1,231 cells off the first synthesis.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -111,8 +108,9 @@ entry and takes 1,231 cells off the first synthesis.
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | function sign-off of the final revision, commit eb80538 |
 | Coverage, lines and branches | 90 % | 100 % of 605 lines, 244 of 245 branches | function sign-off of the final revision, commit eb80538 |
 | Cells at the first synthesis | about 8 % over the base | 43,701 (44,932 before the R18 fix; base 45,569) | `make mc-synth`, commit eb80538 |
-| Cells and utilization at global placement | near 47 % | 44,112 cells, 42.17 % (mc-place-01: 44,507, 43.01 %) | mc-place-02, commit e6df175 |
-| Global route in the base's outline and pins | no overflow | 0, setup +14.7 ps, hold +8.4 ps (196 with the platform's 25 % reserve) | mc-place-02, commit e6df175 |
+| Cells and utilization at global placement | near 47 % | 42,994 cells, 42.24 % (before the R18 fix, mc-place-02: 44,112, 42.17 %) | mc-route-02, commit 1838c8b |
+| Global route in the base's outline and pins | no overflow | 0, setup +9.3 ps, hold +9.8 ps (192 with the platform's 25 % reserve) | mc-route-02, commit 1838c8b |
+| Detailed route, ECO, views and whole sign-off | SIGNOFF PASS | not run | `signoff/pending`, row `mc_layout` |
 
 The planned growth did not appear: each read's tag stays at its port instead
 of travelling through the bank, which took the bank controllers' tag flops
