@@ -85,11 +85,11 @@ own estimate.
 
 The first attempt's route stopped in its third pass (449, then 53 markers)
 with DRT-1231 on ``u_core0.u_write_buffer.slot1[110]$_DFFE_PP_/SI``, the
-same pin as in every earlier attempt on route-11c. That register stands at
+same pin as in the first attempt of eco-11c-03 on route-11c. That register stands at
 x 52.4 um, y 236.5 um in core 0's write buffer, and the nearest cell that the
 ECO changed (``hold16947``) stands 33 um away, so no new neighbour took its
-access: the router meets a kept net there that its incremental session found
-no access point for. The second attempt took the wires of the register's
+access; why the router's session finds no access point there is not
+known. The second attempt took the wires of the register's
 five nets out too (its clock leaf and four signal nets) and routed 55 nets
 to no marker in six passes and 15.4 minutes (480, 53, 23, 6, 6, 0), at a
 peak of 28.7 GB.

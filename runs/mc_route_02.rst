@@ -47,13 +47,38 @@ The reference map's final congestion report (``scripts/congestion_map.tcl``,
    M7              492776        207780           42.17%             0 /  1 / 43
    Total          3138237       1582990           50.44%             3 /  5 / 192
 
+Detailed route, first two passes
+--------------------------------
+
+Once the base revision's clean run had finished its ECO stage and sign-off
+run, the final revision's saved global route was routed in detail by make
+(``ROUTE_FROM_GRT=1``, ``make FLOW_BUILD=build/l2x_slice_mc ... route``) on
+12 threads with the default bound of seven passes, from 15:17 beside the
+base's own checks. It was stopped at 16:21, in its third pass, so that the
+work could land before the session's end; no routed database was saved.
+
+====  ===========================  ==========================
+Pass  Final revision, mc-route-02  Base revision, clean-01
+====  ===========================  ==========================
+1     38,146 (23.8 min, 23.0 GB)   39,143 (30.2 min, 24.2 GB)
+2     11,114 (35.2 min, 25.5 GB)   11,053 (46.4 min, 27.1 GB)
+====  ===========================  ==========================
+
+The base's first pass started beside the last minutes of a CI dry run and
+of the final revision's front end, and the final revision's passes ran
+beside the base's own checks, so the minutes are not compared here; the
+marker counts are.
+
 What this run decided and what it did not
 -----------------------------------------
 
 * The final revision's layout by make repeats exactly from an empty build
   folder up to global route, at 4 threads.
-* Not run: detailed route. One detailed route takes about 27 GB and the
-  base revision's clean run held the machine's memory for its own route and
-  ECO stage, so the final revision's route waits for a session in which the
-  base's run is done; at about 2 hours 40 minutes for the route and an hour
-  for the ECO and sign-off, it did not fit beside the base's in this one.
+* The final revision's first two routing passes leave as many markers as
+  the base's (38,146 and 11,114 against 39,143 and 11,053), so its
+  netlist does not make the floorplan harder to route.
+* Not run to its end: the detailed route. One detailed route takes about
+  27 GB, and the base revision's clean run held the machine's memory for its
+  own route and ECO stage until 14:50; at about 2 hours 40 minutes for the
+  route and an hour for the ECO and sign-off, the final revision's did not
+  fit in this session after the base's.

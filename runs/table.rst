@@ -386,12 +386,12 @@ reached.
      - `mc_route_01.rst`
    * - mc-route-02
      - 1838c8b
-     - As mc-route-01 from an empty build folder, to global route; every figure repeated; detailed route not run
+     - As mc-route-01 from an empty build folder, to global route; every figure repeated; detailed route on 12 threads stopped in its third pass for the session's end
      - +9.3 (global route)
      - 0
      - +9.8 (global route)
      - 0 (reference map: 192)
-     - \-
+     - 38,146 after the first pass, 11,114 after the second
      - 42,994
      - 7,219 (global placement)
      - `mc_route_02.rst`

@@ -49,8 +49,8 @@ The ECO stage repairs on the extracted route and routes what it changed.
 It added three repeaters to the one clock leaf that read over 55 ps of
 slew at SS, and 12 buffers and 8 resized cells that took setup from -44.7 ps
 to +7.4 ps in its own estimate. Its route stopped once with DRT-1231 on an
-untouched register in core 0's write buffer, as on every attempt on
-route-11c; the stage's second attempt routed that register's nets afresh
+untouched register in core 0's write buffer, as in the first attempt of
+run eco-11c-03; the stage's second attempt routed that register's nets afresh
 and reached no marker in six passes and 15 minutes, clearing the detailed
 route's 21 as well.
 
@@ -94,7 +94,10 @@ empty build folder to global route, repeating every figure of mc-route-01,
 whose detailed route a machine stop cut off in its first pass
 (`runs/mc_route_01.rst`). It is not yet routed in detail or signed off
 (`signoff/pending`, row `mc_layout`): one detailed route holds about 27 GB,
-so the final revision's route waits for the base's to end. The review of
+so the final revision's route waited for the base's to end, and was
+stopped in its third pass for the session's end, with as many markers after
+the first two passes as the base's (38,146 and 11,114 against 39,143 and
+11,053). The review of
 the change added rows R17 and R18 to `doc/design_review.rst`, and both are
 fixed; the R18 fix clears the waiting-read mark at window entry and takes
 1,231 cells off the first synthesis.
@@ -110,7 +113,7 @@ fixed; the R18 fix clears the waiting-read mark at window entry and takes
 | Cells at the first synthesis | about 8 % over the base | 43,701 (44,932 before the R18 fix; base 45,569) | `make mc-synth`, commit eb80538 |
 | Cells and utilization at global placement | near 47 % | 42,994 cells, 42.24 % (before the R18 fix, mc-place-02: 44,112, 42.17 %) | mc-route-02, commit 1838c8b |
 | Global route in the base's outline and pins | no overflow | 0, setup +9.3 ps, hold +9.8 ps (192 with the platform's 25 % reserve) | mc-route-02, commit 1838c8b |
-| Detailed route, ECO, views and whole sign-off | SIGNOFF PASS | not run | `signoff/pending`, row `mc_layout` |
+| Detailed route, ECO, views and whole sign-off | SIGNOFF PASS | detailed route stopped in its third pass (38,146 and 11,114 markers after passes 1 and 2); the rest not run | mc-route-02, commit 1838c8b; `signoff/pending`, row `mc_layout` |
 
 The planned growth did not appear: each read's tag stays at its port instead
 of travelling through the bank, which took the bank controllers' tag flops
