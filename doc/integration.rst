@@ -26,9 +26,10 @@ and shape, so that you can swap one for the other without touching the top.
 SIZE, FOREIGN and ORIGIN, then every pin's DIRECTION, USE and each shape of
 each PORT) and fails naming each pin that differs. ``make lef-compare-selftest``
 shows it failing on a pair of small abstracts in which one pin has moved by
-one track. The final revision is laid out only to global route, so it has
-no abstract yet: the comparison of the two revisions has not been run, and
-it fails until the final revision's LEF exists.
+one track. On the abstracts of runs clean-01 and mc-route-03 it found the
+same outline and the same 1,857 pins, with the same directions, layers and
+shapes. The final revision's sign-off also compares its outline, pins and
+pin order with the base's final database, and found no change.
 
 Outline and pins
 ----------------
@@ -164,28 +165,29 @@ through a memory. The slack inside the slice does, and every timing figure of
 the slice that includes a bank or queue macro is an estimate, because their
 Liberty views are typical only. The base revision's views come from run
 clean-01, whose whole sign-off passed: setup +15.3 ps at func SS and hold
-+1.3 ps at FF, on the extracted layout. The final revision has no views
-yet.
++1.3 ps at FF, on the extracted layout. The final revision's views come
+from run mc-route-03, whose whole sign-off passed: setup +5.4 ps at func SS
+and hold +1.4 ps at FF.
 
 Power
 -----
 
-=============================  ==============================  =========  ================
-Figure                         Base revision                   Run        Final revision
-=============================  ==============================  =========  ================
-Workload, total at TT          89.17 mW                        clean-01   Not yet measured
-Idle, standard cells at TT     1.934 mW, 8.51 % of 22.727 mW   clean-01   Not yet measured
-Static drop, VDD and VSS       2.60 % and 2.48 %               clean-01   Not yet measured
-=============================  ==============================  =========  ================
+=============================  ==============================  ==============================
+Figure                         Base revision, clean-01         Final revision, mc-route-03
+=============================  ==============================  ==============================
+Workload, total at TT          89.17 mW                        88.91 mW
+Idle, standard cells at TT     1.934 mW, 8.51 % of 22.727 mW   2.273 mW, 9.83 % of 23.133 mW
+Static drop, VDD and VSS       2.60 % and 2.48 %               2.62 % and 2.49 %
+=============================  ==============================  ==============================
 
 Every figure in the table is an estimate, because the banks' and queues'
 power comes from their typical-only views and the stated powers below. The
-workload figure is from the sign-off power check of run clean-01. The idle
-figure is from ``make idle-power`` on clean-01's final database, with its
-clock tree and extracted wires, and compares the standard-cell power of the
-idle window with that of the workload. The drop is from the sign-off ir check
-of clean-01, whose M5 and M6 straps are 10.8 um apart; its worst point is at
-core 1's queue macro. Route-08's grid at 5.4 um read 1.764 % and 1.340 %.
+workload figures are from the sign-off power check of each run. The idle
+figures are from ``make idle-power`` on each final database, with its clock
+tree and extracted wires, and compare the standard-cell power of the idle
+window with that of the workload. The drops are from the sign-off ir check
+of each run. Both revisions have the same grid, with M5 and M6 straps 10.8 um
+apart, and the worst point of each is at core 1's queue macro. Route-08's grid at 5.4 um read 1.764 % and 1.340 %.
 
 The block's supplies are ``VDD`` and ``VSS``. The grid has M1 and M2 rails,
 M5 and M6 straps at a 10.8 um pitch, and M7 straps at a 10.8 um pitch that

@@ -475,7 +475,8 @@ and 19 of 20 in control logic. Two of the four survivors hold a clock gate
 open, and two change only which age limit above 25 disables the limit, as the
 known gaps below explain. Coverage is 100 % of 605 lines and 244 of 245
 branches. The branch left is the wait counter's hold at 0xFF, which no oldest
-entry reaches.
+entry reaches. The whole sign-off of the final layout (run mc-route-03) gave the
+same mutant counts, the same survivors and the same coverage.
 
 On the base RTL the ten base runs without ``+multicast`` pass at depths 1, 2
 and 3 with this bench, and ``test=multicast`` fails at every depth, because no

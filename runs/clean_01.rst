@@ -1,5 +1,5 @@
 clean-01: the base revision by make signoff-base from an empty build folder
-==========================================================================
+===========================================================================
 
 The machine's stop at the end of the previous working session took the
 whole build folder, so every stage of the base revision was built again by
@@ -29,7 +29,7 @@ Clock tree and repair                            11:35:15  6.9 min
 Global route and repair                          11:42:09  6.9 min
 Detailed route, seven passes                     14:13:38  2 h 31 min
 ECO stage: extraction and two attempts           14:50:03  36.4 min
-Fill, final database, DEF, netlist, SPEF       14:51:20  1.3 min
+Fill, final database, DEF, netlist, SPEF         14:51:20  1.3 min
 GDS                                              14:52:27  1.1 min
 Hand-off views (12 files)                        14:57:08  4.7 min
 Whole sign-off run, ``-j 8``                     15:16:56  19.8 min
@@ -136,5 +136,8 @@ What this run decided and what it did not
   found, and the stage's retry passes it.
 * Hold at FF has 1.3 ps to spare: the narrowest margin of the run.
 * Not run here: ``make mc-signoff``, so ``make signoff`` (both revisions)
-  has not run whole from an empty build folder; ``make clock-report`` after
-  the tree, whose figures in the README stay route-11b's.
+  has not run whole from an empty build folder. ``make clock-report`` after
+  the tree was run afterwards on this run's saved tree database (commit
+  1bf6884, the same flow code): skew 70.7 ps SS and 54.7 ps FF, port
+  registers at most 39.8 and 35.2 ps from the mean, with placement
+  parasitics; each figure equals route-11b's.

@@ -1,5 +1,5 @@
 mc-route-01: the final revision laid out by make, cut off in detailed route
-==========================================================================
+===========================================================================
 
 The first layout of the final revision by the make targets of commit
 1838c8b (``make mc-layout``: the base's stage scripts in

@@ -82,3 +82,6 @@ What this run decided and what it did not
   own route and ECO stage until 14:50; at about 2 hours 40 minutes for the
   route and an hour for the ECO and sign-off, the final revision's did not
   fit in this session after the base's.
+
+Run mc-route-03 (``mc_route_03.rst``) went on from this run's saved global
+route in a later session, to the views and the whole sign-off.

@@ -1,7 +1,64 @@
 Sign-off runs
 =============
 
-``runs/signoff.csv`` holds the figures of the latest recorded run.
+``runs/signoff.csv`` holds the figures of the latest recorded run of each revision
+(``l2x_slice`` and ``l2x_slice_mc``).
+
+Sign-off run of mc-route-03 (final revision)
+--------------------------------------------
+
+The first whole ``signoff run`` of the final revision, both modes at every
+corner, run by ``make mc-signoff`` (``signoff run signoff/l2x_slice_mc.toml
+-j 8 --record``) at commit 1bf6884 on the layout that the same make run
+routed, repaired and streamed (run mc-route-03, ``mc_route_03.rst``). It
+took 18.7 minutes, from 19:28:33 to 19:47:15, and ended
+
+.. code-block:: text
+
+   SIGNOFF PASS l2x_slice_mc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The items nearest their limits:
+
+.. code-block:: text
+
+   setup/func/SS      0.005375 ns (at least 0), u_spine.port[0].u_window.valid[1]$_SDFF_PN0_/QN to _71311_/ENA
+   hold/func/SS       0.019523 ns (at least 0), core1_cmd_data[1] to u_core1.u_decoder.held_data[1]$_DFFE_PP_/D
+   hold/func/FF       0.001356 ns (at least 0), scan_in[11] to u_spine.pair[1].bank[3].u_bank_ctrl.read_data[73]$_DFFE_PP_/SI
+   slew/func/TT       46.918 ps (at most 60), u_spine.port[3].u_window.slot[0].addr_q[2]$_DFFE_PP_/CLK; 0 of 9767 pins over
+   port_skew/func/FF  0.039963 ns (at most 0.0588), u_core1.u_decoder.held_data[27]$_DFFE_PP_/CLK at 0.2579, mean 0.2179; 0 of 2578 port registers over
+   slew/func/SS       0 pins over; worst u_spine.pair[3].bank[7].u_bank_ctrl.request_wdata[30]$_DFFE_PP_/SE 0.3035 ns (at most 0.32)
+   drop/VDD           2.6171 % (at most 3), 18.3 mV at u_core1.u_queue.u_ram.u_macro (5.26, 191.904)
+   drop/VSS           2.4884 % (at most 3), 17.4 mV at u_core1.u_queue.u_ram.u_macro (5.26, 191.904)
+   routing            0 of 55189 signal nets open, 0 violations, 0 shorts
+   lvs                0 shorts, 0 of 55191 nets open
+   frozen             pins, pin order and outline: 0 changes
+   power              88.91 mW on the run test=workload,multicast, mode func, corner TT
+
+The [frozen] table compares the outline, the pins and the pin order with the
+base revision's final database (clean-01), and finds no change. The drc
+check ran its deck on 65 of the die's 325 windows (27,386 markers in 15
+rules that stock blocks break too, not judged); the other windows were not
+checked. The mutant survivors are the base's three in the same lines of the
+patched RTL, and one in the control set.
+
+Release runs
+------------
+
+``signoff run --release`` applies the release bars, under which no pending
+row may stand for a check. It ran once on each final layout, without
+``--record``, so its record check compared the figures with
+``signoff.csv``:
+
+.. code-block:: text
+
+   signoff run signoff/l2x_slice.toml --release -j 3      18:13:58 to 18:58:01 (clean-01's layout)
+   SIGNOFF PASS l2x_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/l2x_slice_mc.toml --release -j 6   19:50:29 to 20:16:14 (mc-route-03's layout)
+   SIGNOFF PASS l2x_slice_mc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base's release run ran beside the final revision's detailed route, and
+the final's beside its own checks.
 
 Sign-off run of clean-01
 ------------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every flow and sign-off run of the base revision that decided something.
+Every flow and sign-off run of both revisions that decided something.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 35 ps of setup
 uncertainty and 5 % OCV. Cells are counted on the scan netlist at global
 placement, without taps, fill and decap. A dash means the stage was not
@@ -406,3 +406,14 @@ reached.
      - 44,609
      - 8,527 (final)
      - `clean_01.rst`
+   * - mc-route-03
+     - 1bf6884
+     - ``make mc-signoff`` from mc-route-02's saved global route: route on 12 threads in seven passes (38,146 ... 12 markers, 2 h 08 min), ECO (29 cells, first attempt to no marker), fill, GDS, views, the whole sign-off (``SIGNOFF PASS``, 29 passed, [frozen] included) and every own check, LEF comparison with the base included
+     - +5.4 (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0 (committed reserve)
+     - 0 router markers after the ECO; DRC and LVS clean
+     - 42,994
+     - 8,507 (final)
+     - `mc_route_03.rst`
