@@ -17,15 +17,30 @@ adds weight multicast as a patch to that RTL (`eco/multicast.patch`).
 
 ## Status
 
-The base revision is signed off: `make signoff-base` built every stage from
-an empty build folder to the GDS and the hand-off views at commit 1838c8b
-(run clean-01, `runs/clean_01.rst`), and its whole `signoff run`, both modes
-at every corner, ended `SIGNOFF PASS` with 28 checks passed
-(`runs/signoff.rst`, `runs/signoff.csv`); every own check on its final
-layout passed. The final revision is not signed off: it is laid out only to
-global route, so `make signoff`, which runs both revisions, has not run
-whole, and release 1.0 is not marked. Figures below name their run (records in `runs/`) and the
-commit that holds them.
+Release 1.0 holds both revisions. Each ended `SIGNOFF PASS` in its whole
+sign-off run, with every own check passing, though `make signoff` has not
+yet built and checked both in one invocation from a clean checkout. Release
+notes: `doc/release_1.0.rst`.
+
+- Base revision: `make signoff-base` built every stage from an empty build
+  folder to the GDS and the hand-off views at commit 1838c8b (run clean-01,
+  `runs/clean_01.rst`). Its whole `signoff run`, both modes at every
+  corner, ended `SIGNOFF PASS` with 28 checks passed, and every own check on
+  its final layout passed.
+- Final revision: laid out from an empty build folder to global route in
+  run mc-route-02, then routed, repaired, streamed and signed off from that
+  saved global route by `make mc-signoff` at commit 1bf6884, whose flow code
+  equals 1838c8b's (run mc-route-03, `runs/mc_route_03.rst`). Its whole
+  `signoff run` ended `SIGNOFF PASS` with 29 checks passed, the [frozen]
+  table among them, and every own check passed, the comparison of its
+  abstract with the base's included.
+- `signoff run --release` passed on both final layouts (`runs/signoff.rst`).
+
+Still open: `make signoff` has not run in one invocation from a clean
+checkout (the two halves above ran with the same flow code), and the final
+revision's utilization stays at 42.24 % against the plan's near 47 %
+(`signoff/pending`, row `mc_utilization`). Figures below name their run
+(records in `runs/`) and the commit that holds them.
 
 RTL freeze of the base revision is at commit 7843cb7. After freeze an RTL
 change needs a reason from a report, a review or a failing test. The outline
@@ -62,8 +77,8 @@ route's 21 as well.
 | Utilization at global placement | 43 % at freeze | 42.17 % (7,207.3 um2 of cells) | `scripts/utilization.tcl` in clean-01, commit 1838c8b |
 | Outline | upright 2:1, 30,040 to 30,060 um2 | die 122.58 x 245.16 um, 30,051.7 um2 | sign-off run of clean-01 (goals), commit 1838c8b |
 | Hold buffers after the tree | none set | 4,388 | clean-01, commit 1838c8b |
-| Clock skew, registers, after the tree | at most 80 ps | 70.7 ps SS, 54.7 ps FF (placement parasitics) | route-11b, commit e6df175 (not run in clean-01) |
-| Port registers' clock arrival after the tree | within 58.8 ps of the mean | 39.8 ps SS, 35.2 ps FF (placement parasitics) | route-11b, commit e6df175 (not run in clean-01) |
+| Clock skew, registers, after the tree | at most 80 ps | 70.7 ps SS, 54.7 ps FF (placement parasitics) | `make clock-report` on clean-01's tree database, commit 1838c8b (equal to route-11b's) |
+| Port registers' clock arrival after the tree | within 58.8 ps of the mean | 39.8 ps SS, 35.2 ps FF (placement parasitics) | `make clock-report` on clean-01's tree database, commit 1838c8b (equal to route-11b's) |
 | Global route overflow | none | 0 (300 with the platform's 25 % reserve, route-11b) | clean-01, commit 1838c8b |
 | Setup and hold at global route | no violation | +12.9 ps and +8.1 ps | clean-01, commit 1838c8b |
 | Detailed route | no marker | none after the ECO's route (the route's own seven passes: 21) | clean-01, commit 1838c8b |
@@ -89,31 +104,45 @@ The final revision's RTL, bench cases and run list are in
 `eco/multicast.patch`, which `make mc-src` applies to a copy of commit
 7843cb7. Its function checks run in CI. `make mc-layout` lays it out by the
 base's stage scripts in `build/l2x_slice_mc`, with the base's outline, macro
-places and pins. Run mc-route-02 (`runs/mc_route_02.rst`) did so from an
-empty build folder to global route, repeating every figure of mc-route-01,
-whose detailed route a machine stop cut off in its first pass
-(`runs/mc_route_01.rst`). It is not yet routed in detail or signed off
-(`signoff/pending`, row `mc_layout`): one detailed route holds about 27 GB,
-so the final revision's route waited for the base's to end, and was
-stopped in its third pass for the session's end, with as many markers after
-the first two passes as the base's (38,146 and 11,114 against 39,143 and
-11,053). The review of
-the change added rows R17 and R18 to `doc/design_review.rst`, and both are
-fixed; the R18 fix clears the waiting-read mark at window entry and takes
-1,231 cells off the first synthesis.
+places and pins, and `make mc-signoff` takes it on to its views, its whole
+sign-off and its own checks. Run mc-route-02 (`runs/mc_route_02.rst`) built
+it from an empty build folder to global route, and run mc-route-03 went on
+from that saved global route in 3 hours 22 minutes: 2 hours 8 minutes of
+detailed routing (12 markers after seven passes, against the base's 21), an
+ECO stage of 16 minutes whose first attempt routed 29 changed cells to no
+marker, then views, sign-off and own checks. The review of the change added
+rows R17 and R18 to `doc/design_review.rst`, and both are fixed. The R18 fix
+clears the waiting-read mark at window entry and takes 1,231 cells off the
+first synthesis.
+
+![Routed final revision of run mc-route-03 after the ECO stage (SIGNOFF PASS), in the base's outline and pins](doc/images/layout_final.png)
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core requests accepted per cycle, workload | at least 3.5 | 3.910 | `make mc-bench`, CI dry run of commit 391bae7 |
-| Unloaded read latency | at most 6 cycles | 5 | `make mc-bench`, CI dry run of commit 391bae7 |
-| SRAM reads saved by multicast, shared-weight phase | none set | 384 | `make mc-bench` |
+| Core requests accepted per cycle, workload | at least 3.5 | 3.910 | sign-off run of mc-route-03, commit 1bf6884 |
+| Unloaded read latency | at most 6 cycles | 5 | sign-off run of mc-route-03, commit 1bf6884 |
+| SRAM reads saved by multicast, shared-weight phase | none set | 384 | sign-off run of mc-route-03, commit 1bf6884 |
 | Every run at depths 1 to 3 | pass | 33 of 33 | `make mc-depths` on the RTL and bench code of commit eb80538 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | function sign-off of the final revision, commit eb80538 |
-| Coverage, lines and branches | 90 % | 100 % of 605 lines, 244 of 245 branches | function sign-off of the final revision, commit eb80538 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | sign-off run of mc-route-03, commit 1bf6884 |
+| Coverage, lines and branches | 90 % | 100 % of 605 lines, 244 of 245 branches | sign-off run of mc-route-03, commit 1bf6884 |
 | Cells at the first synthesis | about 8 % over the base | 43,701 (44,932 before the R18 fix; base 45,569) | `make mc-synth`, commit eb80538 |
-| Cells and utilization at global placement | near 47 % | 42,994 cells, 42.24 % (before the R18 fix, mc-place-02: 44,112, 42.17 %) | mc-route-02, commit 1838c8b |
+| Cells and utilization at global placement | near 47 % | 42,994 cells, 42.24 % (before the R18 fix, mc-place-02: 44,112, 42.17 %) | `scripts/utilization.tcl` in mc-route-03, commit 1bf6884; `signoff/pending`, row `mc_utilization` |
+| Outline, pins and pin order against the base's final database | no change | no change; the two abstracts have the same outline and 1,857 pins with the same layers and shapes | sign-off run ([frozen]) and `make lef-compare` of mc-route-03, commit 1bf6884 |
 | Global route in the base's outline and pins | no overflow | 0, setup +9.3 ps, hold +9.8 ps (192 with the platform's 25 % reserve) | mc-route-02, commit 1838c8b |
-| Detailed route, ECO, views and whole sign-off | SIGNOFF PASS | detailed route stopped in its third pass (38,146 and 11,114 markers after passes 1 and 2); the rest not run | mc-route-02, commit 1838c8b; `signoff/pending`, row `mc_layout` |
+| Detailed route | no marker | none after the ECO's route (the route's own seven passes: 12) | mc-route-03, commit 1bf6884 |
+| Setup and hold, extracted, every mode and corner | no violation | setup +5.4 ps at func SS, hold +1.4 ps at FF | sign-off run of mc-route-03, commit 1bf6884 |
+| Slew and capacitance | at most 320 ps, Liberty's limits | no pin over (worst 303.5 ps at SS) | sign-off run of mc-route-03, commit 1bf6884 |
+| Clock slew at registers | at most 60 ps at TT | no pin over, worst 46.9 ps | sign-off run of mc-route-03, commit 1bf6884 |
+| Port registers' clock arrival, extracted | within 58.8 ps of the mean | 40.0 ps at FF (own report: 39.5 ps SS, 41.4 ps FF) | sign-off run and `make clock-report-final` of mc-route-03, commit 1bf6884 |
+| Clock skew after the tree | at most 80 ps | 69.8 ps SS, 61.2 ps FF (placement parasitics) | `make clock-report` on mc-route-02's tree database, commit 1bf6884 |
+| Clock skew on the extracted layout | at most 80 ps | 74.6 ps SS, 64.3 ps FF | `make clock-report-final` in mc-route-03, commit 1bf6884 |
+| LVS and DRC | clean, no class beyond a stock block's | clean, no class beyond a stock block's (deck on 65 of 325 windows) | sign-off run of mc-route-03, commit 1bf6884 |
+| Static IR drop (estimate) | at most 3 % | 2.62 % VDD, 2.49 % VSS | sign-off run of mc-route-03, commit 1bf6884 |
+| Power on the workload (estimate) | none set | 88.91 mW at TT | sign-off run of mc-route-03, commit 1bf6884 |
+| Idle power (estimate) | at most 15 % of the workload's | 9.83 % of the standard cells' power (2.273 of 23.133 mW) | `make idle-power` in mc-route-03, commit 1bf6884 |
+| Scan shift through every chain | 16 chains | 16 of 16, 9,767 flops | `make scan-shift` in mc-route-03, commit 1bf6884 |
+| SLVT share | at most 32 % of cells | 9.09 % of 53,613 | `scripts/slvt_share.tcl` in mc-route-03, commit 1bf6884 |
+| No control output unknown after reset | none | none | `make xcheck` in mc-route-03, commit 1bf6884 |
 
 The planned growth did not appear: each read's tag stays at its port instead
 of travelling through the bank, which took the bank controllers' tag flops
@@ -142,7 +171,7 @@ and power figure that passes through them is an estimate.
 | `make scan-shift`, `make idle-power` | Scan shift through every chain, and idle against workload power (each with a `-selftest` target that plants a fault) |
 | `make model` | The Murphi ordering models (outside CI; needs the `rumur` package) |
 | `make mc-src`, `make mc-bench`, `make mc-depths`, `make mc-bench-selftest`, `make mc-synth`, `make mc-ci` | The final revision: the patched copy of the frozen tree in `build/mc/src`, its bench under `signoff`, its run list at depths 1 to 3, its planted faults, its synthesis, and its CI checks |
-| `make mc-layout`, `make mc-gds`, `make mc-views` | The final revision's layout by the base's stage scripts in `build/l2x_slice_mc`, with the pin placement of the base revision's views: to the repaired placement, to the stream, and its hand-off views |
+| `make mc-layout`, `make mc-gds`, `make mc-views`, `make mc-signoff` | The final revision's layout by the base's stage scripts in `build/l2x_slice_mc`, with the pin placement of the base revision's views: to the repaired placement, to the stream, its hand-off views, and its whole sign-off with every own check and the comparison of the two abstracts (`MC_BASE_PINS` names another file of the base's pin placement, such as the pin stage's `build/l2x_slice/l2x_slice.pins.tcl`) |
 
 `build/` is a scratch folder and is never committed. Each stage restarts from
 the previous stage's database.
@@ -161,5 +190,6 @@ only), Yosys, Verilator, Icarus Verilog, KLayout and the ASAP7 kit, `git` and
 - `doc/ordering.rst`: the ordering models.
 - `doc/verification.rst`: the bench's runs, the own scripts, the final revision's cases and the known gaps.
 - `doc/integration.rst`: both revisions' outline, pins, views, clock, reset, power and test hookup for the top level.
+- `doc/release_1.0.rst`: what release 1.0 holds, its figures and its open items.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
