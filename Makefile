@@ -20,8 +20,24 @@ MODELS := sim/fakeram_256x128.v sim/fakeregfile_64x64.v
 # The README's test command: function checks (with mutants and coverage) and
 # the four-state reset check, then the flow through global placement with its
 # own checks and the early sign-off of the placed database, then the final
-# revision's function checks and the early sign-off of its netlist
-ci: ci-function ci-flow mc-ci
+# revision's function checks and the early sign-off of its netlist, then the
+# ordering models. Every step runs, whether or not an earlier one failed;
+# the summary counts the steps that ran and names those that failed, and
+# the target fails if any did.
+CI_STEPS ?= ci-function ci-flow mc-ci model
+CI_MODEL_JOBS ?= 3
+
+ci:
+	@passed=""; failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: step $$step"; start=$$(date +%s); \
+	    jobs=""; if [ "$$step" = model ]; then jobs="-j $(CI_MODEL_JOBS)"; fi; \
+	    if $(MAKE) --no-print-directory $$jobs $$step; then passed="$$passed $$step"; result=passed; \
+	    else failed="$$failed $$step"; result=FAILED; fi; \
+	    echo "ci: step $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$(echo $$passed | wc -w) passed ($${passed# }), $$(echo $$failed | wc -w) failed$${failed:+ ($${failed# })}"; \
+	test -z "$$failed"
 
 ci-function: xcheck xcheck-selftest
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4

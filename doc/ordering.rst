@@ -11,10 +11,10 @@ Murphi models are kept in ``model/``. The pipeline model follows stages W, B
 and M cycle by cycle with all their tables. The message model states the
 same rules at the level of requests, grants and data returns, with no clock.
 
-You run every check with ``make model``, which is not part of CI. Each run
-copies a model into ``build/model/``, sets its constants, generates the
-verifier with Rumur and compiles it with ``cc -O2 -mcx16``. A run must finish
-within 300 s on two threads. A time-out, a missing tool or an unexpected
+You run every check with ``make model``, which is also the last step of
+``make ci``. Each run copies a model into ``build/model/``, sets its
+constants, generates the verifier with Rumur and compiles it with
+``cc -O2 -mcx16``. A run must finish within 900 s on two threads. A time-out, a missing tool or an unexpected
 result fails the target. Each log is kept as ``build/model/RUN.log``, with
 the error trace of a run that must fail.
 
@@ -282,8 +282,9 @@ from the model:
      - 1,927
      - 0
 
-pipeline_without_merge came within 25 s of the time-out in this run. Note
-that a busy machine can push it past 300 s.
+pipeline_without_merge is the longest run, at 275 s here and 291 s in a
+``make -j 3 model`` run beside two layout runs, which took 10 min 35 s in
+all. The time-out of 900 s leaves room for a machine half as fast again.
 
 Starvation bound
 ----------------

@@ -2,7 +2,7 @@
 
 MODEL_BUILD := build/model
 MODEL_THREADS := 2
-MODEL_TIMEOUT := 300
+MODEL_TIMEOUT := 900
 
 # Build one run of a model: $(1) run name, $(2) model, $(3) constant settings,
 # $(4) the error the run must report, or nothing when the run must pass.
