@@ -47,6 +47,21 @@ $(FLOW_REPORTS)/clock_final_%.rpt: $(FLOW_BUILD)/6_final.odb scripts/clock_repor
 	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
+# The clock report must fail on a tree with a plain buffer planted before
+# one register (read on the clock stage's database, with placement
+# parasitics)
+.PHONY: clock-report-selftest
+clock-report-selftest: $(FLOW_BUILD)/4_cts.odb scripts/clock_report.tcl tests/cases/clock_foreign_buffer.tcl
+	@mkdir -p build/ownchecks
+	if CORNER=slow CLOCK_ODB=$< CLOCK_FAULT=tests/cases/clock_foreign_buffer.tcl \
+	        $(OPENROAD) scripts/clock_report.tcl > build/ownchecks/clock_fault.log 2>&1; then \
+	    tail -n 5 build/ownchecks/clock_fault.log; \
+	    echo "clock-report-selftest: the report passed a register behind a planted buffer"; exit 1; \
+	fi
+	grep "foreign cell planted_clock_buffer" build/ownchecks/clock_fault.log
+	grep -x "CLOCK FAIL" build/ownchecks/clock_fault.log
+	echo "clock-report-selftest: the report failed on the planted buffer, as it must"
+
 # global route, then detailed route and antenna repair
 route: $(FLOW_BUILD)/5_2_route.odb
 

@@ -76,8 +76,30 @@ puts "clock gates sized up: $resized"
 # leaves' median at SS from 451 to 433 ps in run cts-03, and SLVT buffers
 # and gates from 432 to 380 ps.
 repair_clock_inverters
+set names_before [dict create]
+foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+}
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf $clock_root_buffer \
     -sink_clustering_enable -distance_between_buffers 40 -repair_clock_nets
+
+# Rename the tree builder's wire repeaters
+# The long-wire repair inside clock_tree_synthesis (-repair_clock_nets)
+# names its repeaters wire<N>, as data repeaters are named, and one such
+# BUFx16f on the register tree's trunk read as a repair buffer on the clock
+# in both revisions. They are given the tree's prefix, so that a register's
+# clock path holds only cells named as the tree's and the clock report can
+# fail on any other.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $names_before $name] || ![string match wire* $name]} {
+        continue
+    }
+    $inst rename clkbuf_repeat_[string range $name 4 end]
+    incr renamed
+}
+puts "tree: $renamed long-wire repeaters renamed clkbuf_repeat_*"
 
 # Split clock nets that reach far loads
 # Below 200 sinks the tree builder clusters nothing and cuts a gated net's

@@ -2,7 +2,13 @@
 
 # Registers only: flip-flops by their clock pins, without clock gates or
 # memories. Skew is the spread of the late rise arrivals at one corner.
-# Ends with CLOCK PASS, CLOCK FAIL (over the limit) or an error (cannot run).
+# Every register's clock pin must be driven through the tree's own cells
+# only, from the clock port: the tree builder's buffers, the clock stage's
+# own buffers and the design's clock gates. A register behind any other
+# cell (a repair buffer, a logic gate) fails the check.
+# Ends with CLOCK PASS, CLOCK FAIL (over the limit, or a foreign cell on a
+# clock path) or an error (cannot run).
+# CLOCK_FAULT names a script sourced after the database is read (self-test).
 set skew_limit 80.0
 set corner $::env(CORNER)
 
@@ -24,6 +30,10 @@ foreach vt {LVT SLVT} {
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 read_db $::env(CLOCK_ODB)
+if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) ne ""} {
+    source $::env(CLOCK_FAULT)
+    puts "clock: planted fault from $::env(CLOCK_FAULT)"
+}
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
@@ -47,10 +57,76 @@ foreach clock [all_clocks] {
     }
 }
 
+# Trace every register's clock pin back to the clock port, through the
+# driver of each net, and sort the cells met on the way. The tree's cells:
+# the tree builder's buffers (clkbuf_*, and delaybuf_* for its delay
+# buffers), the clock stage's own buffers (clkbuf_split_*, clkbuf_repeat_*,
+# clock_delay_*, gate_delay_*, in flow/cts.tcl), the ECO stage's leaf
+# repeaters (clock_repeat_*, in flow/eco.tcl) and the clock gates (ICG
+# masters, whose clock input is CLK). Anything else on the way is foreign.
+set tree_prefixes {clkbuf_ delaybuf_ clock_delay_ gate_delay_ clock_repeat_}
+set traced [dict create]
+set tree_cells [dict create]
+set foreign [dict create]
+set block [ord::get_db_block]
+
+# Return the cells that drive a net, back to the clock port
+proc trace_clock {net} {
+    global traced
+    set path {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set name [$net getName]
+        if {[dict exists $traced $name]} {
+            return [concat $path [dict get $traced $name]]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            if {[llength [$net getBTerms]] > 0} {
+                return $path
+            }
+            error "clock net $name has no driver"
+        }
+        set inst [$driver getInst]
+        lappend path $inst
+        set input "NULL"
+        foreach pin {CLK A} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} {
+                break
+            }
+        }
+        # A cell with no clock or buffer input ends the path
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $path
+        }
+        set net [$input getNet]
+    }
+    error "clock path deeper than 64 cells at [$net getName]"
+}
+
+proc is_tree_cell {inst} {
+    global tree_prefixes
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach prefix $tree_prefixes {
+        if {[string match $prefix* [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Collect the registers' clock arrivals
 set arrivals {}
 set arrival_of [dict create]
 set buffered 0
+set registers_off_tree 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [[ord::get_db] findMaster [get_property $cell ref_name]]
@@ -63,11 +139,42 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     lappend arrivals $arrival
     dict set arrival_of [get_full_name $cell] $arrival
+
+    # Sort the cells on its clock path
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+        error "register clock pin [get_full_name $pin] is not connected"
+    }
+    set path [trace_clock $net]
+    dict set traced [$net getName] $path
+    set off 0
+    foreach inst $path {
+        set name [$inst getName]
+        if {[is_tree_cell $inst]} {
+            dict set tree_cells $name 1
+        } else {
+            dict lappend foreign $name [get_full_name $cell]
+            set off 1
+        }
+    }
+    incr registers_off_tree $off
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {$driver ne "" && [string match "clkbuf*" [get_full_name [get_cells -of_objects $driver]]]} {
         incr buffered
     }
 }
+puts [format "clock: %d tree cells on the registers' clock paths, %d foreign cells, %d registers behind a foreign cell" \
+    [dict size $tree_cells] [dict size $foreign] $registers_off_tree]
+set shown 0
+dict for {name registers} $foreign {
+    set inst [$block findInst $name]
+    puts [format "clock: foreign cell %s (%s) before %d registers, first %s" $name \
+        [[$inst getMaster] getName] [llength [lsort -unique $registers]] [lindex $registers 0]]
+    if {[incr shown] >= 20} {
+        break
+    }
+}
+
 set count [llength $arrivals]
 if {$count == 0} {
     error "no register clock pins found"
@@ -104,7 +211,10 @@ foreach cell $port_registers {
     }
 }
 puts [format "clock: %d port registers, at most %.1f ps from the mean" $ports $spread]
-if {$skew > $skew_limit} {
+if {$skew > $skew_limit || [dict size $foreign] > 0} {
+    if {[dict size $foreign] > 0} {
+        puts "clock: registers hang behind cells that are not the tree's"
+    }
     puts "CLOCK FAIL"
     exit 1
 }
