@@ -9,6 +9,8 @@ import sys
 # openroad -no_init -no_splash -exit -python scripts/marker_regions.py DB REPORT
 import odb
 
+from regions import RegionError, derive_regions, find_macros, inside, overlap, region_of
+
 parser = argparse.ArgumentParser()
 parser.add_argument("database", help="the routed database that the report belongs to")
 parser.add_argument("report", help="the detailed router's -output_drc report")
@@ -82,69 +84,16 @@ def um_box(instance):
     return (box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale)
 
 
-# Find the banks and queues
-banks = []
-queues = []
-for instance in block.getInsts():
-    if not instance.getMaster().isBlock():
-        continue
-    if instance.getMaster().getName().startswith("fakeram"):
-        banks.append(um_box(instance))
-    else:
-        queues.append(um_box(instance))
-if len(banks) != 8 or len(queues) != 4:
-    fail(f"expected 8 banks and 4 queues, found {len(banks)} and {len(queues)}")
-
-# Group the banks into rows and pairs
-banks.sort(key=lambda box: (-box[1], box[0]))
-row_a, row_b = banks[:4], banks[4:]
-for row in (row_a, row_b):
-    if len({(box[1], box[3]) for box in row}) != 1:
-        fail(f"the banks of a row do not line up: {row}")
-row_a_south, row_a_north = row_a[0][1], row_a[0][3]
-row_b_south, row_b_north = row_b[0][1], row_b[0][3]
-west_edge = min(box[0] for box in banks)
-x0, x1, y0, y1 = core_box[0], core_box[2], core_box[1], core_box[3]
-
 # Derive the regions from the banks
-regions = collections.OrderedDict()
-regions["north band"] = [(west_edge, row_a_north, x1, y1)]
-regions["spine"] = [(west_edge, row_b_north, x1, row_a_south)]
-regions["south band"] = [(west_edge, y0, x1, row_b_south)]
-regions["west strip N"] = [(x0, row_a_south, west_edge, y1)]
-regions["west strip mid"] = [(x0, row_b_north, west_edge, row_a_south)]
-regions["west strip S"] = [(x0, y0, west_edge, row_b_north)]
-for name, row, south, north in (("A", row_a, row_a_south, row_a_north), ("B", row_b, row_b_south, row_b_north)):
-    columns = sorted(row)
-    regions[f"channel {name}0"] = [(columns[0][2], south, columns[1][0], north)]
-    regions[f"channel {name}1"] = [(columns[2][2], south, columns[3][0], north)]
-    regions.setdefault("pair gap", []).append((columns[1][2], south, columns[2][0], north))
-    if columns[3][2] < x1:
-        regions.setdefault("east edge", []).append((columns[3][2], south, x1, north))
-regions["over banks"] = list(banks)
-regions["over queues"] = list(queues)
+try:
+    banks, queues = find_macros(block)
+    regions = derive_regions(core_box, banks, queues)
+except RegionError as error:
+    fail(str(error))
 print("marker_regions: regions (x0, y0, x1, y1 in um)")
 for name, boxes in regions.items():
     for box in boxes:
         print(f"  {name:14s} ({box[0]:.3f}, {box[1]:.3f}) - ({box[2]:.3f}, {box[3]:.3f})")
-
-
-def inside(box, x, y):
-    return box[0] <= x < box[2] and box[1] <= y < box[3]
-
-
-def overlap(a, b):
-    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
-
-
-def region_of(x, y):
-    for name in ("over banks", "over queues"):
-        if any(inside(box, x, y) for box in regions[name]):
-            return name
-    for name, boxes in regions.items():
-        if any(inside(box, x, y) for box in boxes):
-            return name
-    return "outside core"
 
 
 # Measure region areas and cell areas
@@ -176,7 +125,7 @@ by_region = collections.Counter()
 layers_by_region = collections.defaultdict(collections.Counter)
 kinds_by_region = collections.defaultdict(collections.Counter)
 for kind, layer, mx0, my0, mx1, my1, _ in markers:
-    name = region_of((mx0 + mx1) / 2, (my0 + my1) / 2)
+    name = region_of(regions, (mx0 + mx1) / 2, (my0 + my1) / 2)
     by_region[name] += 1
     layers_by_region[name][layer] += 1
     kinds_by_region[name][kind] += 1
@@ -244,7 +193,7 @@ hits = collections.Counter()
 spine_hits = collections.Counter()
 alone = 0
 for _, _, mx0, my0, mx1, my1, _ in markers:
-    in_spine = region_of((mx0 + mx1) / 2, (my0 + my1) / 2) == "spine"
+    in_spine = region_of(regions, (mx0 + mx1) / 2, (my0 + my1) / 2) == "spine"
     found = set()
     for column in range(int(mx0 // step), int(mx1 // step) + 1):
         for row in range(int(my0 // step), int(my1 // step) + 1):
@@ -260,7 +209,7 @@ for _, _, mx0, my0, mx1, my1, _ in markers:
             spine_hits[instances[index][1]] += 1
 population = collections.Counter(master for _, master, _ in instances)
 spine_population = collections.Counter(
-    master for _, master, box in instances if region_of((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) == "spine")
+    master for _, master, box in instances if region_of(regions, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2) == "spine")
 print()
 print(f"markers over no standard cell: {alone}")
 print(f"masters by markers per thousand instances (at least {args.least} instances)")
