@@ -168,48 +168,76 @@ idle-power-selftest:
 # the whole sign-off of each, then the project's own checks on each final
 # layout. Every check runs, and the target fails at the end if any of them
 # failed. signoff-base and mc-signoff run one revision each; the final
-# revision reads its pin placement from the base revision's views.
+# revision reads its pin placement from the base revision's pins stage.
+#
+# make signoff runs the two revisions in two lanes of one make run (-j 2):
+# the final revision's front end (synthesis to global route) beside the
+# base revision's detailed route, and the base revision's views, sign-off
+# run and own checks beside the final revision's detailed route. The final
+# revision's detailed route waits for the base revision's ECO stage, so
+# that no two routes run side by side (each takes up to 27 GB), and the
+# stages beside a route run on fewer threads (LANE_THREADS), so that the
+# route's 12 threads and theirs fill the 15 cores. Every stage's wall time
+# and peak memory go to build/backend/stages.txt.
 SIGNOFF_THREADS ?= 8
+CHECK_JOBS ?= 6
+LANE_THREADS ?= 3
 FINAL_DB := build/l2x_slice/6_final.odb
 FINAL_SPEF := build/l2x_slice/6_final.spef
+SIGNOFF_STATUS := build/backend/signoff
 
 .PHONY: signoff-base mc-signoff
 
 signoff:
+	@mkdir -p build/backend
+	@rm -f $(SIGNOFF_STATUS)_base.status $(SIGNOFF_STATUS)_final.status
+	@echo "signoff: started $$(date '+%F %T')" | tee -a build/backend/stages.txt
+	@$(MAKE) --no-print-directory -k -j 2 signoff-base mc-signoff \
+	    MC_NUM_CORES=$(LANE_THREADS) BASE_SIGNOFF_THREADS=$(LANE_THREADS) BASE_CHECK_JOBS=1 || true
+	@echo "signoff: ended $$(date '+%F %T')" | tee -a build/backend/stages.txt
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-base || failed="$$failed base"; \
-	$(MAKE) --no-print-directory mc-signoff || failed="$$failed final"; \
+	for revision in base final; do \
+	    test "$$(cat $(SIGNOFF_STATUS)_$$revision.status 2>/dev/null)" = pass || failed="$$failed $$revision"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed on the revision(s):$$failed"; exit 1; fi; \
 	echo "signoff: both revisions' sign-off runs and own checks ended"
 
 # the sign-off run and every own check of one revision:
 # 1 layout folder, 2 sign-off configuration, 3 source tree (benches and
 # models), 4 own checks' folder, 5 RTL folder, 6 self-tests to run too,
-# 7 the make command that builds the revision's layout
+# 7 the make command that builds the revision's layout, 8 the revision's
+# name for its status file, 9 the sign-off run's threads, 10 checks at once
+# The checks run side by side (scripts/run_checks.sh), the self-tests after
+# them, since the idle power self-test reuses the idle power run. The
+# sign-off runs of the two revisions take a lock, so that their records are
+# written one at a time.
 define revision_checks
-	@mkdir -p $(4)
-	@failed=""; \
-	run() { local name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
-	run signoff signoff run $(2) -j $(SIGNOFF_THREADS) --record; \
-	run power-sources env POWER_SOURCES_DB=$(1)/2_5_pdn.odb POWER_SOURCES_OUT=$(4)/l2x_slice_power.toml \
-	    $(MAKE) --no-print-directory power-sources-check; \
-	run xcheck env XCHECK_RTL=$(5) XCHECK_OUT=$(4)/xcheck scripts/xcheck.sh; \
-	run scan-shift env SCAN_DB=$(1)/6_final.odb SCAN_LOG=$(1)/logs/gpl.log SCAN_SRC=$(3) SCAN_OUT=$(4)/scan \
-	    scripts/scan_shift.sh; \
-	run idle-power env POWER_DB=$(1)/6_final.odb POWER_SPEF=$(1)/6_final.spef POWER_SRC=$(3) POWER_OUT=$(4)/power \
-	    scripts/idle_power.sh; \
-	run utilization env DB=$(1)/3_3_gpl.odb $(OPENROAD) scripts/utilization.tcl; \
-	run slvt-share env DB=$(1)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl; \
-	run skew $(7) clock-report-final; \
-	for test in $(6); do run $$test $(MAKE) --no-print-directory $$test; done; \
-	if [ -n "$$failed" ]; then echo "signoff: $(1) failed:$$failed"; exit 1; fi; \
+	@mkdir -p $(4) build/backend
+	@rm -f $(SIGNOFF_STATUS)_$(8).status
+	@{ \
+	echo 'signoff|scripts/meter.sh signoff-run $(1) flock build/backend/record.lock signoff run $(2) -j $(9) --record'; \
+	echo 'power-sources|POWER_SOURCES_DB=$(1)/2_5_pdn.odb POWER_SOURCES_OUT=$(4)/l2x_slice_power.toml $(MAKE) --no-print-directory power-sources-check'; \
+	echo 'xcheck|XCHECK_RTL=$(5) XCHECK_OUT=$(4)/xcheck scripts/xcheck.sh'; \
+	echo 'scan-shift|SCAN_DB=$(1)/6_final.odb SCAN_LOG=$(1)/logs/gpl.log SCAN_SRC=$(3) SCAN_OUT=$(4)/scan scripts/meter.sh scan-shift $(1) scripts/scan_shift.sh'; \
+	echo 'idle-power|POWER_DB=$(1)/6_final.odb POWER_SPEF=$(1)/6_final.spef POWER_SRC=$(3) POWER_OUT=$(4)/power scripts/meter.sh idle-power $(1) scripts/idle_power.sh'; \
+	echo 'utilization|DB=$(1)/3_3_gpl.odb $(OPENROAD) scripts/utilization.tcl'; \
+	echo 'slvt-share|DB=$(1)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl'; \
+	echo 'skew|$(7) clock-report-final'; \
+	echo wait; \
+	for test in $(6); do echo "$$test|scripts/meter.sh $$test $(1) $(MAKE) --no-print-directory $$test"; done; \
+	} | scripts/run_checks.sh $(10) $(4)/logs; \
+	if [ $$? -ne 0 ]; then echo fail > $(SIGNOFF_STATUS)_$(8).status; echo "signoff: $(1) failed"; exit 1; fi; \
+	echo pass > $(SIGNOFF_STATUS)_$(8).status; \
 	echo "signoff: $(1): the sign-off run and every own check ended"
 endef
 
 # The self-tests run on the base revision's checks and their own cases.
+BASE_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
+BASE_CHECK_JOBS ?= $(CHECK_JOBS)
 signoff-base: gds views
 	$(call revision_checks,build/l2x_slice,$(CONFIG),.,build/ownchecks,rtl,\
-	    xcheck-selftest visibility-selftest scan-shift-selftest idle-power-selftest,$(MAKE) --no-print-directory)
+	    xcheck-selftest visibility-selftest scan-shift-selftest idle-power-selftest clock-report-selftest,\
+	    $(MAKE) --no-print-directory,base,$(BASE_SIGNOFF_THREADS),$(BASE_CHECK_JOBS))
 
 # The committed feed points must match the power grid as built
 POWER_SOURCES_DB ?= build/l2x_slice/2_5_pdn.odb

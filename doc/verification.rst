@@ -224,21 +224,35 @@ plants a fault and must see the check fail.
      - ``make idle-power-selftest``: the idle window swapped for the
        workload's or missing, and the ratio must rise with every coarse gate
        held open
+   * - ``make clock-report-final``
+     - Skew and insertion delay of the registers on the final layout, one
+       session a corner, and a trace of every register's clock pin back to
+       the clock port that fails on any cell not named as the tree's
+     - ``make clock-report-selftest``: a plain buffer before one register
    * - ``make signoff-base``, ``make mc-signoff``
      - One revision each (``make signoff`` runs both): the whole sign-off
-       run with ``--record``, then the power feed points, ``xcheck`` on the
+       run with ``--record``, the power feed points, ``xcheck`` on the
        revision's RTL, ``scan-shift`` and ``idle-power`` on its final
        database with its own bench copy (``SCAN_SRC``, ``POWER_SRC``),
-       utilization at global placement, SLVT share and the skew report on
-       the final layout. The final revision also compares its abstract with
-       the base's (``make lef-compare``)
+       utilization at global placement, SLVT share and the clock report on
+       the final layout, side by side (``scripts/run_checks.sh``, at most
+       ``CHECK_JOBS`` at once), then the self-tests. The final revision also
+       compares its abstract with the base's (``make lef-compare``)
      - The base's run of the self-tests above, and
        ``make lef-compare-selftest``
    * - ``make model``
      - Checks the Murphi ordering models with Rumur, for both revisions, and
        checks that each model variant with a rule taken out gives its
-       expected error. It is not part of CI.
+       expected error. It is the last step of ``make ci``.
      - Built into the target
+
+``make ci`` runs its steps (``ci-function``, ``ci-flow``, ``mc-ci`` and
+``model``) one after the other, each whether or not an earlier one failed,
+and ends with a count of the steps that passed and the names of those that
+failed. With a step that does not exist the count reads
+``ci: 1 passed (lock), 1 failed (no-such-step)`` and the target fails
+(``make ci CI_STEPS="lock no-such-step"``). The models take about 11 minutes
+at three jobs.
 
 Final revision cases
 --------------------

@@ -22,7 +22,7 @@ ROUTE_PASSES ?= 6
 export ROUTE_PASSES
 ROUTE_LOCK := flock build/backend/route.lock
 
-.PHONY: cts clock-report clock-report-final route eco finish gds layout-image ir-image
+.PHONY: cts clock-report clock-report-final grt route eco finish gds layout-image ir-image
 
 # clock tree, then repair at both corners
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -62,12 +62,24 @@ clock-report-selftest: $(FLOW_BUILD)/4_cts.odb scripts/clock_report.tcl tests/ca
 	grep -x "CLOCK FAIL" build/ownchecks/clock_fault.log
 	echo "clock-report-selftest: the report failed on the planted buffer, as it must"
 
-# global route, then detailed route and antenna repair
+# global route with its repair, then detailed route and antenna repair
+# The two are separate stages, each with its own session, so that the
+# detailed route always starts from the saved global route: a route run in
+# the global route's own session and one read back from its database do not
+# give the same markers (21 after seven passes in run clean-01, 56 in run
+# route-11c from the same kind of global route). The global route stage
+# runs on NUM_CORES threads beside the other revision's detailed route.
 route: $(FLOW_BUILD)/5_2_route.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
 
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) build/backend
-	set -o pipefail; NUM_CORES=$(ROUTE_THREADS) $(ROUTE_LOCK) \
+	set -o pipefail; GRT_ONLY=1 $(call stage_meter,grt,$(FLOW_BUILD)) \
+	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/grt.log
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) build/backend
+	set -o pipefail; ROUTE_FROM_GRT=1 NUM_CORES=$(ROUTE_THREADS) $(call stage_meter,route,$(FLOW_BUILD)) $(ROUTE_LOCK) \
 	    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/route.log
 
 # repair on the extracted route, and route the changes
@@ -80,11 +92,11 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) build/backend
 	rm -f $(FLOW_REPORTS)/eco_unwire.txt $(FLOW_BUILD)/5_3_eco_before.spef
 	set -o pipefail; if [ "$${ECO_SKIP:-0}" = 0 ]; then EXTRACT_STAGE=5_2_route EXTRACT_SPEF=$(FLOW_BUILD)/5_3_eco_before.spef \
-	    NUM_CORES=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/extract.tcl 2>&1 \
+	    NUM_CORES=$(ROUTE_THREADS) $(call stage_meter,eco-extract,$(FLOW_BUILD)) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/extract.tcl 2>&1 \
 	    | tee $(FLOW_LOGS)/eco_extract.log; fi
 	set -o pipefail; for attempt in 1 2 3 4; do \
 	    echo "eco: attempt $$attempt"; \
-	    if NUM_CORES=$(ROUTE_THREADS) $(ROUTE_LOCK) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	    if NUM_CORES=$(ROUTE_THREADS) $(call stage_meter,eco-$$attempt,$(FLOW_BUILD)) $(ROUTE_LOCK) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	        flow/eco.tcl > $(FLOW_LOGS)/eco_$$attempt.log 2>&1; then \
 	        tail -n 20 $(FLOW_LOGS)/eco_$$attempt.log; exit 0; fi; \
 	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/eco_$$attempt.log | head -n 1); \
@@ -105,7 +117,8 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FL
 gds: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
-	set -o pipefail; $(PYTHON_EXE) flow/gds.py --def $< --top l2x_slice \
+	@mkdir -p build/backend
+	set -o pipefail; $(call stage_meter,gds,$(FLOW_BUILD)) $(PYTHON_EXE) flow/gds.py --def $< --top l2x_slice \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -31,11 +31,15 @@ ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/l2x_slice/base
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
+# Measure a command: its start, wall time and peak resident memory go to
+# build/backend/stages.txt as one line; 1 stage name, 2 layout folder
+stage_meter = scripts/meter.sh $(1) $(2)
+
 # run one stage script, with its log
 define flow_stage
-	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) build/backend
 	@echo "stage $(1)"
-	@set -o pipefail; $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
+	@set -o pipefail; $(call stage_meter,$(1),$(FLOW_BUILD)) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
 endef
 
 .PHONY: synth floorplan place place-ci flow-reports clean-flow
@@ -44,9 +48,9 @@ endef
 synth: $(FLOW_BUILD)/1_synth.v
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) flow/config.mk flow/synth.tcl constraints/l2x_slice_func.sdc
-	@mkdir -p $(FLOW_BUILD)
+	@mkdir -p $(FLOW_BUILD) build/backend
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(call stage_meter,synth,$(FLOW_BUILD)) $(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # floorplan: outline, macros, pins, taps, power grid

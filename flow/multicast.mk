@@ -54,22 +54,25 @@ MC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 $(MC_FLOW_BUILD)/1_synth.v: $(MC_SRC)/patch.applied flow/config.mk flow/synth.tcl constraints/l2x_slice_func.sdc
-	@mkdir -p $(MC_FLOW_BUILD)
+	@mkdir -p $(MC_FLOW_BUILD) build/backend
 	$(MC_ORFS) clean_synth
-	$(MC_ORFS) synth
+	$(call stage_meter,synth,$(MC_FLOW_BUILD)) $(MC_ORFS) synth
 	cp $(MC_FLOW_BUILD)/orfs/results/asap7/l2x_slice/base/1_2_yosys.v $@
 
 # Layout of the final revision
 # The base revision's stage scripts lay the final revision out in a build
 # folder of its own. The outline and macro places come from the same
-# floorplan inputs, and the pins stage places every pin as the base
-# revision's final database has it (the pin placement that make views
-# writes from it), with the supply pins left to the power grid stage. The
-# copy of that pin placement in the final revision's
-# folder is rewritten only when its content changes, so that a new base
-# layout with the same pins does not lay the final revision out again.
+# floorplan inputs, and the pins stage places every signal pin where the
+# base revision's pins stage placed it (the pin placement that stage writes
+# beside its database), so the final revision's layout can start as soon as
+# the base's pins are placed, beside the base's own placement and routing.
+# Sign-off's [frozen] table holds the final revision's outline, pins and pin
+# order to the base revision's final database. The copy of that pin
+# placement in the final revision's folder is rewritten only when its
+# content changes, so that a new base layout with the same pins does not lay
+# the final revision out again.
 MC_LAYOUT := build/l2x_slice_mc
-MC_BASE_PINS := build/l2x_slice/views/l2x_slice_pins.tcl
+MC_BASE_PINS := build/l2x_slice/l2x_slice.pins.tcl
 MC_LAYOUT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(MC_LAYOUT) \
     FLOW_RTL="$(sort $(wildcard $(MC_SRC)/rtl/*.v))" VIEWS_CONFIG=$(MC_CONFIG) \
     PIN_ORDER=$(MC_LAYOUT)/base_pins.tcl
@@ -85,11 +88,11 @@ $(MC_LAYOUT)/1_synth.v: $(MC_FLOW_BUILD)/1_synth.v
 	cp $< $@
 
 # The supply pins come from the power grid stage, as in the base revision,
-# so only the signal pins are taken. The base revision's views are not
-# rebuilt from here (make views builds them): the copy is checked at every
-# run and only a change of content lays the final revision out again.
-$(MC_LAYOUT)/base_pins.tcl: mc-force
-	@test -f $(MC_BASE_PINS) || { echo "mc-layout: no $(MC_BASE_PINS); make views writes it from the base revision's final database"; exit 1; }
+# so only the signal pins are taken. The base revision's pins stage writes
+# the file; the copy is checked at every run and only a change of content
+# lays the final revision out again.
+$(MC_LAYOUT)/base_pins.tcl: build/l2x_slice/2_3_pins.odb mc-force
+	@test -f $(MC_BASE_PINS) || { echo "mc-layout: no $(MC_BASE_PINS); the base revision's pins stage writes it"; exit 1; }
 	@mkdir -p $(MC_LAYOUT)
 	grep -v -e '-pin_name VDD ' -e '-pin_name VSS ' $(MC_BASE_PINS) > $@.new
 	test $$(grep -c '^place_pin ' $@.new) -gt 0
@@ -98,20 +101,35 @@ endif
 
 $(MC_LAYOUT)/2_3_pins.odb: $(MC_LAYOUT)/base_pins.tcl
 
-# every stage to global placement, to the final database, to the stream
+# every stage to global placement, to global route, to the final database,
+# to the stream
+# In make signoff the final revision's stages up to global route run beside
+# the base revision's detailed route, on MC_NUM_CORES threads, and its own
+# detailed route waits for the base revision's ECO stage, so that the base
+# revision's views, sign-off run and own checks run beside it.
+MC_NUM_CORES ?= $(NUM_CORES)
+
+.PHONY: mc-grt mc-routed
+
 mc-layout: mc-layout-inputs
 	$(MC_LAYOUT_MAKE) place
 
-mc-gds: mc-layout-inputs
+mc-grt: mc-layout-inputs
+	$(MC_LAYOUT_MAKE) NUM_CORES=$(MC_NUM_CORES) grt
+
+mc-routed: mc-grt $(FLOW_BUILD)/5_3_eco.odb
+	$(MC_LAYOUT_MAKE) eco
+
+mc-gds: mc-routed
 	$(MC_LAYOUT_MAKE) gds
 
-mc-views: mc-layout-inputs
-	$(MC_LAYOUT_MAKE) views
+mc-views: mc-routed
+	$(MC_LAYOUT_MAKE) gds views
 
 # the final revision's sign-off run and own checks on its final layout, and
 # the comparison of its abstract with the base revision's
-mc-signoff: mc-gds mc-views
+mc-signoff: mc-views views
 	$(call revision_checks,$(MC_LAYOUT),$(MC_CONFIG),$(MC_SRC),build/ownchecks/mc,$(MC_SRC)/rtl,\
-	    lef-compare lef-compare-selftest,$(MC_LAYOUT_MAKE))
+	    lef-compare lef-compare-selftest,$(MC_LAYOUT_MAKE),final,$(SIGNOFF_THREADS),$(CHECK_JOBS))
 
 mc-force:

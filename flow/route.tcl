@@ -49,6 +49,11 @@ proc route_globally {report args} {
 # the top of row B's east pair, where both banks' buses turn from the spine
 # into the channel, so M4 to M7, which carry no pin access, keep less.
 proc prepare_global_route {} {
+    # GRT_ADJUSTMENTS replaces the reserve for a trial at global route
+    if {[info exists ::env(GRT_ADJUSTMENTS)]} {
+        set ::grt_adjustments $::env(GRT_ADJUSTMENTS)
+        puts "global route: trial reserve $::grt_adjustments"
+    }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     foreach {layers share} $::grt_adjustments {
         set_global_routing_layer_adjustment $layers $share
@@ -173,14 +178,50 @@ if {[dict get $figures setup_wns] < $setup_floor || [dict get $figures hold_wns]
 # of the flow and sign-off on. It skips antenna repair, which would route
 # again.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set route_args [list -output_drc $reports/5_2_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $reports/5_2_route_drc.rpt -output_guide_coverage $reports/5_2_route_guides.csv \
+    -verbose 1]
 set antenna_rounds 3
 if {[info exists ::env(ROUTE_PASSES)]} {
     lappend route_args -droute_end_iter $::env(ROUTE_PASSES) -drc_report_iter_step 1
     set antenna_rounds 0
     puts "detailed route bounded to $::env(ROUTE_PASSES) passes, without antenna repair"
 }
-detailed_route {*}$route_args
+
+# Route pass by pass where asked
+# ROUTE_SCHEDULE=drc keeps the router's first pass and then routes only the
+# nets at markers, with the settings of the router's own fourth and later
+# passes. Its second and third passes rip up every net of each window that
+# holds a marker: in run clean-01 they took 46 and 34 minutes and brought
+# the markers from 39,143 to 11,053 and then only to 9,947, where its fourth
+# pass, at the markers only, went on to 848 in 22 minutes.
+proc route_at_markers {route_args passes} {
+    detailed_route {*}$route_args -single_step_dr
+    drt::step_dr 7 0 3 8 0 8 0.95 1 true
+    puts "detailed route: pass 1, [drt::detailed_route_num_drvs] markers"
+    set offsets {0 -1 -2 -3 -4 -5 -6}
+    for {set pass 0} {$pass < $passes && [drt::detailed_route_num_drvs] > 0} {incr pass} {
+        set offset [lindex $offsets [expr {$pass % 7}]]
+        if {$pass < 7} {
+            drt::step_dr 7 $offset 8 8 32 16 0.95 0 false
+        } else {
+            drt::step_dr 7 $offset 8 16 32 32 0.95 0 false
+        }
+        puts "detailed route: pass [expr {$pass + 2}], [drt::detailed_route_num_drvs] markers"
+    }
+    drt::step_end
+}
+if {[info exists ::env(ROUTE_SCHEDULE)] && $::env(ROUTE_SCHEDULE) eq "drc"} {
+    set passes 6
+    set step_args [list -output_drc $reports/5_2_route_drc.rpt -output_guide_coverage $reports/5_2_route_guides.csv \
+        -verbose 1 -drc_report_iter_step 1]
+    if {[info exists ::env(ROUTE_PASSES)]} {
+        set passes $::env(ROUTE_PASSES)
+    }
+    puts "detailed route: first pass, then up to $passes passes at the markers"
+    route_at_markers $step_args $passes
+} else {
+    detailed_route {*}$route_args
+}
 
 # Repair antennas and route the changes
 set rounds 0

@@ -34,15 +34,16 @@ views: $(VIEWS_FILES)
 # abstract, pin placement and pin order
 $(VIEWS_OUT)/l2x_slice.lef $(VIEWS_OUT)/l2x_slice_pins.tcl $(VIEWS_OUT)/l2x_slice_pins.txt &: $(VIEWS_BUILD)/6_final.odb flow/views.tcl
 	@mkdir -p $(VIEWS_OUT) $(VIEWS_LOGS)
+	@mkdir -p build/backend
 	set -o pipefail; VIEW=abstract LAYOUT_DIR=$(VIEWS_BUILD) NUM_CORES=$(VIEWS_THREADS) \
-	    $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_abstract.log
+	    $(call stage_meter,views-abstract,$(VIEWS_BUILD)) $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_abstract.log
 
 # Liberty and parasitics, one session a corner
 $(VIEWS_OUT)/l2x_slice_%.lib $(VIEWS_OUT)/l2x_slice_%.spef: $(VIEWS_BUILD)/6_final.odb flow/views.tcl $(VIEWS_CONFIG) $(VIEWS_SDC_FILES)
-	@mkdir -p $(VIEWS_OUT) $(VIEWS_LOGS)
+	@mkdir -p $(VIEWS_OUT) $(VIEWS_LOGS) build/backend
 	@test -n "$(VIEWS_MAIN_SDC)" || { echo "views: no main mode in $(VIEWS_CONFIG)"; exit 1; }
 	set -o pipefail; VIEW=timing VIEW_CORNER=$* VIEW_SDC="$(VIEWS_MAIN_SDC)" LAYOUT_DIR=$(VIEWS_BUILD) NUM_CORES=$(VIEWS_THREADS) \
-	    $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_$*.log
+	    $(call stage_meter,views-$*,$(VIEWS_BUILD)) $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_$*.log
 
 # constraints, one session a mode, on the final stage's parasitics
 $(VIEWS_OUT)/l2x_slice_%.sdc: $(VIEWS_BUILD)/6_final.odb $(VIEWS_BUILD)/6_final.spef flow/views.tcl $(VIEWS_CONFIG) $(VIEWS_SDC_FILES)

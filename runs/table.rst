@@ -417,3 +417,47 @@ reached.
      - 42,994
      - 8,507 (final)
      - `mc_route_03.rst`
+   * - front-02
+     - 3823cbf
+     - Both revisions from an empty build folder to global route, the final revision on 3 threads beside the base on 8; each repeats its earlier run (clean-01, mc-route-02) to the last figure; the clock report's new trace finds the tree builder's long-wire repeater in each
+     - +12.9 (base), +9.3 (final), global route
+     - 0
+     - +8.1 (base), +9.8 (final), global route
+     - 0 (committed reserve)
+     - \-
+     - 44,609 and 42,994
+     - \-
+     - `clock_path_01.rst`
+   * - route-probe-01 P1
+     - 3823cbf flow, probe of ff6f34f
+     - Base global route of front-02 routed in a scratch folder on 12 threads, first pass only (43.0 min beside other jobs), memory sampled: peak 23.2 GB, 16.6 GB of it in the threads' malloc arenas
+     - \-
+     - \-
+     - \-
+     - 0 (committed reserve)
+     - 39,193 after the first pass (route-11c: 39,193)
+     - 44,609
+     - \-
+     - `route_probe_01.rst`
+   * - route-probe-01 P2
+     - 3823cbf flow, probe of ff6f34f
+     - As P1 from a global route with 10 % of M4 to M7 kept back (``GRT_ADJUSTMENTS``), first pass only (39.4 min), peak 23.0 GB
+     - +17.8 (global route)
+     - 0
+     - +9.0 (global route)
+     - 0 (10 % reserve on M4 to M7)
+     - 33,284 after the first pass
+     - 44,609
+     - \-
+     - `route_probe_01.rst`
+   * - route-probe-01 P3
+     - 3823cbf flow, probe of ff6f34f
+     - As P1 on 3 threads, stopped by hand after the first of the pass's four groups of windows: 14.2 GB there against P1's 16.0 GB, and the same 11,402 markers
+     - \-
+     - \-
+     - \-
+     - 0 (committed reserve)
+     - 11,402 after the first group
+     - 44,609
+     - \-
+     - `route_probe_01.rst`

@@ -42,6 +42,29 @@ revision's utilization stays at 42.24 % against the plan's near 47 %
 (`signoff/pending`, row `mc_utilization`). Figures below name their run
 (records in `runs/`) and the commit that holds them.
 
+Since release 1.0 the flow has changed as follows; no layout has been
+signed off with these changes yet.
+
+- `make signoff` runs the two revisions in two lanes of one make run, with
+  the final revision's front end beside the base's detailed route and the
+  base's views, sign-off run and checks beside the final revision's route,
+  and records every stage's wall time and peak memory. The detailed route
+  is a stage of its own that always starts from the saved global route.
+  At clean-01's stage times (two detailed routes of 2 h 31 min, which must
+  run one after the other at 23 to 27 GB each) the two lanes would take
+  about 7.5 hours on this machine, against the aim of 4.5. Run
+  route-probe-01 (`runs/route_probe_01.rst`) found the router's memory set
+  by its own grouping of windows, not by its thread count, and 15 % fewer
+  first-pass markers with a 10 % reserve on M4 to M7.
+- The clock stage names the tree builder's long-wire repeater
+  `clkbuf_repeat_*`, and the clock report fails on any register behind a
+  cell that is not the tree's (`runs/clock_path_01.rst`). Release 1.0's
+  layouts carry the old name (`wire11771` in the base, `wire9490` in the
+  final revision); the base's clock stage, run again, gives the same
+  figures with the new name.
+- `make ci` also runs the ordering models, and ends with a count of the
+  steps that passed and failed.
+
 RTL freeze of the base revision is at commit 7843cb7. After freeze an RTL
 change needs a reason from a report, a review or a failing test. The outline
 is frozen at an upright 2:1 die of 122.58 x 245.16 um (30,051.7 um2), with a
@@ -156,22 +179,22 @@ and power figure that passes through them is an estimate.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage under `signoff`, the four-state reset check, the flow through global placement with its checks, `signoff --early` and the scan shift check, then the final revision's function checks and the early sign-off of its netlist |
+| `make ci` | The test command: lock, design, bench, mutants and coverage under `signoff`, the four-state reset check, the flow through global placement with its checks, `signoff --early` and the scan shift check, then the final revision's function checks and the early sign-off of its netlist, then the ordering models (`make model`). Every step runs; the last line counts the steps that passed and names those that failed |
 | `make bench` | The bench under `signoff` (Verilator) |
 | `make depths` | Every bench run at window depths 1 and 3, on a build-time copy of the top |
 | `make synth`, `make floorplan`, `make place` | Synthesis and the placement stages, each saving a database in `build/l2x_slice/` |
 | `make xcheck` | Four-state reset check of the RTL in Icarus (`make xcheck-selftest` shows it failing on a planted fault) |
 | `make flow-reports` | Utilization, SLVT share, worst paths by group, region densities, a trial global route and the placement picture |
-| `make cts`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | Clock tree, routing, repair on the extracted route with the changes routed again, fill, stream and hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order and run table (`ROUTE_FROM_GRT=1` restarts from the saved global route, and routes it again in full if it overflows; `GRT_ONLY=1` stops after global route; `ROUTE_PASSES=N` bounds the router's passes, in the ECO too; `ROUTE_THREADS` sets its threads; `ECO_SKIP=1` passes a trial route through the ECO unchanged, `ECO_NO_ROUTE=1` stops it before its route; its extraction runs in a session of its own, `flow/extract.tcl`) |
-| `make clock-report`, `make clock-report-final` | Skew and insertion delay per corner, after the tree and on the final layout |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | Clock tree, global route with its repair (saved as `5_1_grt.odb`), detailed route from that saved database in a session of its own, repair on the extracted route with the changes routed again, fill, stream and hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order and run table (`ROUTE_FROM_GRT=1` and `GRT_ONLY=1` select the half of `flow/route.tcl` that each stage runs; `GRT_ADJUSTMENTS` replaces the global route's reserve for a trial; `ROUTE_SCHEDULE=drc` keeps the router's first pass and then routes only at the markers; `ROUTE_PASSES=N` bounds the router's passes, in the ECO too; `ROUTE_THREADS` sets its threads; `ECO_SKIP=1` passes a trial route through the ECO unchanged, `ECO_NO_ROUTE=1` stops it before its route; its extraction runs in a session of its own, `flow/extract.tcl`) |
+| `make clock-report`, `make clock-report-final`, `make clock-report-selftest` | Skew and insertion delay per corner, after the tree and on the final layout; the report also traces every register's clock pin back to the clock port and fails on any cell that is not the tree's (the tree builder's `clkbuf_*` and `delaybuf_*`, the clock stage's `clkbuf_split_*`, `clkbuf_repeat_*`, `clock_delay_*` and `gate_delay_*`, the ECO stage's `clock_repeat_*`, and the clock gates). The self-test plants a plain buffer before one register and must see the report fail |
 | `make layout-image`, `make ir-image` | Pictures of the final stream (macros, regions, M5 to M7 wiring) and of the static drop of VDD from the sign-off run |
 | `make lef-compare` | Compares the two revisions' abstracts: outline, pin names, layers and places (`make lef-compare-selftest` shows it failing on a moved pin) |
 | `make visibility-selftest` | The write-visibility run on two planted faults, each of which must fail it |
-| `make signoff` | Both revisions, the base first: every stage to GDS and the views, the whole `signoff run` with `--record`, then every own check on the final layout (`make signoff-base` and `make mc-signoff` run one revision each); it fails at the end if any check failed |
+| `make signoff` | Both revisions in one make run of two lanes: every stage to GDS and the views, the whole `signoff run` with `--record`, then every own check on the final layout (`make signoff-base` and `make mc-signoff` run one revision each). The final revision's stages to global route run beside the base's detailed route (on `LANE_THREADS`, 3), its detailed route waits for the base's ECO stage, and the base's views, sign-off run and checks run beside it. Every stage's start, wall time and peak memory go to `build/backend/stages.txt`; the target fails at the end if either revision failed |
 | `make scan-shift`, `make idle-power` | Scan shift through every chain, and idle against workload power (each with a `-selftest` target that plants a fault) |
-| `make model` | The Murphi ordering models (outside CI; needs the `rumur` package) |
+| `make model` | The Murphi ordering models (the last step of `make ci`; needs the `rumur` package) |
 | `make mc-src`, `make mc-bench`, `make mc-depths`, `make mc-bench-selftest`, `make mc-synth`, `make mc-ci` | The final revision: the patched copy of the frozen tree in `build/mc/src`, its bench under `signoff`, its run list at depths 1 to 3, its planted faults, its synthesis, and its CI checks |
-| `make mc-layout`, `make mc-gds`, `make mc-views`, `make mc-signoff` | The final revision's layout by the base's stage scripts in `build/l2x_slice_mc`, with the pin placement of the base revision's views: to the repaired placement, to the stream, its hand-off views, and its whole sign-off with every own check and the comparison of the two abstracts (`MC_BASE_PINS` names another file of the base's pin placement, such as the pin stage's `build/l2x_slice/l2x_slice.pins.tcl`) |
+| `make mc-layout`, `make mc-grt`, `make mc-gds`, `make mc-views`, `make mc-signoff` | The final revision's layout by the base's stage scripts in `build/l2x_slice_mc`, with the signal pins where the base revision's pins stage placed them (`build/l2x_slice/l2x_slice.pins.tcl`): to the repaired placement, to global route, to the stream (after the base's ECO stage), its hand-off views, and its whole sign-off with every own check and the comparison of the two abstracts |
 
 `build/` is a scratch folder and is never committed. Each stage restarts from
 the previous stage's database.
