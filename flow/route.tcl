@@ -190,10 +190,10 @@ if {[info exists ::env(ROUTE_PASSES)]} {
 # Route pass by pass where asked
 # ROUTE_SCHEDULE=drc keeps the router's first pass and then routes only the
 # nets at markers, with the settings of the router's own fourth and later
-# passes. Its second and third passes rip up every net of each window that
-# holds a marker: in run clean-01 they took 46 and 34 minutes and brought
-# the markers from 39,143 to 11,053 and then only to 9,947, where its fourth
-# pass, at the markers only, went on to 848 in 22 minutes.
+# passes, in place of its second and third passes, which rip up every net
+# of each window with a marker. It is a trial setting: on the base's global
+# route its second pass took 77 minutes to 18,133 markers (route-probe-01,
+# P5), where the router's own took 46 to 11,053 (clean-01).
 proc route_at_markers {route_args passes} {
     detailed_route {*}$route_args -single_step_dr
     drt::step_dr 7 0 3 8 0 8 0.95 1 true

@@ -26,6 +26,7 @@ Probe  Threads  Input                               Passes            Wall time
 P1     12       base global route                   1                 43.0 min
 P2     12       base, 10 % reserve on M4 to M7      1                 39.4 min
 P3     3        base global route                   stopped at 30 %   27.2 min
+P5     12       base, route at the markers          2, then stopped   2 h 09 min
 =====  =======  ==================================  ================  =========
 
 P1 ran beside two global-route trials and a helper script on one thread
@@ -137,6 +138,27 @@ markers (312 to 273 per 100 um2) and the west strip from 10,522 to 9,363.
 A 15 % reserve also routed without overflow (setup -12.7 ps before the
 stage's repair), and was not routed in detail.
 
+Trial: route at the markers after the first pass
+------------------------------------------------
+
+The router's second and third passes rip up every net of each window that
+holds a marker. In clean-01 they took 46 and 34 minutes and brought the
+markers from 39,143 to 11,053 and then only to 9,947, where the fourth
+pass, which rips up only the nets at markers and prices them, reached 848
+in 22 minutes. P5 ran the router one pass at a time
+(``ROUTE_SCHEDULE=drc``, ``detailed_route -single_step_dr`` and
+``drt::step_dr``): the router's own first pass, then passes at the markers
+with the fourth pass's settings.
+
+Its first pass gave 39,193 markers with the same count after each of the
+four groups as P1 (11,402, 18,884, 28,202, 33,259), so the pass-by-pass
+route reproduces the router's own, and two routes of one saved global route
+at 12 threads gave the same figures. Its second pass then took 76.9 min and
+left 18,133 markers, against the router's own second pass at 46.4 min and
+11,053 in clean-01. The passes at the markers work well on a few thousand
+markers but not on a first pass's 39,000, so the trial was stopped and the
+setting is not used. The peak memory was 26.4 GB, in the second pass.
+
 The ECO stage's pin
 -------------------
 
@@ -162,6 +184,7 @@ stage runs.
 What was not done
 -----------------
 
-No probe ran past its first pass, so the effect on the later passes and on
-the route's total time is not measured here. The final revision was not
-probed. P3 was stopped by hand after its first group.
+No probe ran a whole route, so the reserve's effect on the later passes and
+on the route's total time is not measured here, and the reserve is not in
+the release flow. The final revision was not probed. P3 was stopped by hand
+after its first group, and P5 after its second pass.

@@ -461,3 +461,14 @@ reached.
      - 44,609
      - \-
      - `route_probe_01.rst`
+   * - route-probe-01 P5
+     - 19c56d6
+     - As P1 routed pass by pass (``ROUTE_SCHEDULE=drc``): the router's first pass (39,193 markers, the same count after each group as P1), then a pass at the markers only, 76.9 min to 18,133 markers (clean-01's own second pass: 46.4 min to 11,053); stopped, setting not used; peak 26.4 GB
+     - \-
+     - \-
+     - \-
+     - 0 (committed reserve)
+     - 18,133 after the second pass
+     - 44,609
+     - \-
+     - `route_probe_01.rst`

@@ -50,12 +50,15 @@ signed off with these changes yet.
   base's views, sign-off run and checks beside the final revision's route,
   and records every stage's wall time and peak memory. The detailed route
   is a stage of its own that always starts from the saved global route.
-  At clean-01's stage times (two detailed routes of 2 h 31 min, which must
-  run one after the other at 23 to 27 GB each) the two lanes would take
-  about 7.5 hours on this machine, against the aim of 4.5. Run
-  route-probe-01 (`runs/route_probe_01.rst`) found the router's memory set
-  by its own grouping of windows, not by its thread count, and 15 % fewer
-  first-pass markers with a 10 % reserve on M4 to M7.
+  At clean-01's stage times (two detailed routes of 2 h 31 min and
+  2 h 08 min, which must run one after the other at 23 to 27 GB each) the
+  two lanes would take about 6.7 hours on this machine, against the aim of
+  4.5, so `make signoff` has not been run in this form. Run route-probe-01
+  (`runs/route_probe_01.rst`) found the router's memory set by its own
+  grouping of windows, not by its thread count; 15 % fewer first-pass
+  markers with a 10 % reserve on M4 to M7 (not yet routed in full, not in
+  the flow); and a route at the markers after the first pass slower than
+  the router's own second pass.
 - The clock stage names the tree builder's long-wire repeater
   `clkbuf_repeat_*`, and the clock report fails on any register behind a
   cell that is not the tree's (`runs/clock_path_01.rst`). Release 1.0's
@@ -63,7 +66,14 @@ signed off with these changes yet.
   final revision); the base's clock stage, run again, gives the same
   figures with the new name.
 - `make ci` also runs the ordering models, and ends with a count of the
-  steps that passed and failed.
+  steps that passed and failed. A dry run from a clean clone of commit
+  19c56d6 with an empty HOME printed `ci: 4 passed (ci-function ci-flow
+  mc-ci model), 0 failed` after 57 minutes on 3 cores, beside a 12-thread
+  route.
+- Still open from the review of release 1.0: the base ECO stage's first
+  route stops with DRT-1231 on `u_core0.u_write_buffer.slot1[110]` and the
+  stage depends on its retry. The pin's access points before the ECO were
+  read (route-probe-01); those after it were not, so its cause is not found.
 
 RTL freeze of the base revision is at commit 7843cb7. After freeze an RTL
 change needs a reason from a report, a review or a failing test. The outline
@@ -185,7 +195,7 @@ and power figure that passes through them is an estimate.
 | `make synth`, `make floorplan`, `make place` | Synthesis and the placement stages, each saving a database in `build/l2x_slice/` |
 | `make xcheck` | Four-state reset check of the RTL in Icarus (`make xcheck-selftest` shows it failing on a planted fault) |
 | `make flow-reports` | Utilization, SLVT share, worst paths by group, region densities, a trial global route and the placement picture |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | Clock tree, global route with its repair (saved as `5_1_grt.odb`), detailed route from that saved database in a session of its own, repair on the extracted route with the changes routed again, fill, stream and hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order and run table (`ROUTE_FROM_GRT=1` and `GRT_ONLY=1` select the half of `flow/route.tcl` that each stage runs; `GRT_ADJUSTMENTS` replaces the global route's reserve for a trial; `ROUTE_SCHEDULE=drc` keeps the router's first pass and then routes only at the markers; `ROUTE_PASSES=N` bounds the router's passes, in the ECO too; `ROUTE_THREADS` sets its threads; `ECO_SKIP=1` passes a trial route through the ECO unchanged, `ECO_NO_ROUTE=1` stops it before its route; its extraction runs in a session of its own, `flow/extract.tcl`) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | Clock tree, global route with its repair (saved as `5_1_grt.odb`), detailed route from that saved database in a session of its own, repair on the extracted route with the changes routed again, fill, stream and hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order and run table (`ROUTE_FROM_GRT=1` and `GRT_ONLY=1` select the half of `flow/route.tcl` that each stage runs; `GRT_ADJUSTMENTS` replaces the global route's reserve for a trial; `ROUTE_SCHEDULE=drc` keeps the router's first pass and then routes only at the markers, a trial that was slower here (`runs/route_probe_01.rst`); `ROUTE_PASSES=N` bounds the router's passes, in the ECO too; `ROUTE_THREADS` sets its threads; `ECO_SKIP=1` passes a trial route through the ECO unchanged, `ECO_NO_ROUTE=1` stops it before its route; its extraction runs in a session of its own, `flow/extract.tcl`) |
 | `make clock-report`, `make clock-report-final`, `make clock-report-selftest` | Skew and insertion delay per corner, after the tree and on the final layout; the report also traces every register's clock pin back to the clock port and fails on any cell that is not the tree's (the tree builder's `clkbuf_*` and `delaybuf_*`, the clock stage's `clkbuf_split_*`, `clkbuf_repeat_*`, `clock_delay_*` and `gate_delay_*`, the ECO stage's `clock_repeat_*`, and the clock gates). The self-test plants a plain buffer before one register and must see the report fail |
 | `make layout-image`, `make ir-image` | Pictures of the final stream (macros, regions, M5 to M7 wiring) and of the static drop of VDD from the sign-off run |
 | `make lef-compare` | Compares the two revisions' abstracts: outline, pin names, layers and places (`make lef-compare-selftest` shows it failing on a moved pin) |
