@@ -472,3 +472,80 @@ reached.
      - 44,609
      - \-
      - `route_probe_01.rst`
+   * - route-probe-02 A4
+     - 380edc6
+     - As P2 with ``GLIBC_TUNABLES=glibc.malloc.arena_max=4``, first pass only (49.3 min beside three global routes): peak 22.4 GB against P2's 23.0 GB, the arenas' share moved to the heap; setting not used
+     - +17.8 (global route)
+     - 0
+     - +9.0 (global route)
+     - 0 (10 % reserve on M4 to M7)
+     - 33,284 after the first pass (P2: 33,284)
+     - 44,609
+     - \-
+     - `route_probe_02.rst`
+   * - route-probe-02 T1
+     - 380edc6
+     - Base global route with its repair on one thread, reserve 40 % M2, 25 % M3, 10 % M4 to M7
+     - -16.4 (global route)
+     - -16.4
+     - +10.0 (global route)
+     - 0
+     - \-
+     - 44,609
+     - \-
+     - `route_probe_02.rst`
+   * - route-probe-02 T2
+     - 380edc6
+     - As T1 with 45 % M2, 20 % M3, 15 % M4 to M7: 9 extra rounds to clear overflow, 361 hold endpoints left by repair
+     - -130.5 (global route)
+     - -391.6
+     - -249.6 (global route)
+     - 0
+     - \-
+     - 44,609
+     - \-
+     - `route_probe_02.rst`
+   * - route-probe-02 T3
+     - 380edc6
+     - As T1 with 40 % M2, 15 % M3, 20 % M4 to M7: 10 extra rounds, 5 % more wire than P2
+     - +11.3 (global route)
+     - 0
+     - +7.6 (global route)
+     - 0
+     - \-
+     - 44,609
+     - \-
+     - `route_probe_02.rst`
+   * - route-probe-02 M20
+     - 380edc6
+     - Final revision's clock stage and global route (``make mc-grt``, 3 threads) with 20 % on M4 to M7: 23 extra rounds, -738.9 / -363.1 ps before repair; stopped in hold repair at -345.8 ps
+     - -738.9 (before repair)
+     - -9,573.0
+     - -363.1 (before repair)
+     - 0
+     - \-
+     - 42,994
+     - \-
+     - `route_probe_02.rst`
+   * - route-probe-02 M10
+     - 380edc6
+     - Final revision's global route on one thread with 10 % on M4 to M7: 10 extra rounds, -350.0 / -159.5 ps before repair; hold repair at -145.8 ps from its 420th to 430th round, stopped
+     - -350.0 (before repair)
+     - -2,878.0
+     - -145.8 (hold repair, stopped)
+     - 0
+     - \-
+     - 42,994
+     - \-
+     - `route_probe_02.rst`
+   * - route-probe-02 R20
+     - 380edc6 flow, T3's global route
+     - ``make route`` on T3's global route (20 % on M4 to M7), 12 threads, seven passes (36,613 / 10,693 / 9,341 / 598 / 102 / 21 / 2 markers) in 3 h 24 min at a peak of 26.6 GB, beside other jobs; then ``make eco``: first attempt routed without DRT-1231 in 28.3 min at a peak of 30.7 GB, 1 marker left (M2 spacing at a memory of bank 5, pair 2); taken no further
+     - -36.2 (extracted route, before the ECO's repair)
+     - -87.9
+     - +0.3 (extracted route)
+     - 0 (20 % reserve on M4 to M7)
+     - 2 after the route, 1 after the ECO
+     - 44,609
+     - \-
+     - `route_probe_02.rst`

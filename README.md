@@ -56,9 +56,17 @@ signed off with these changes yet.
   4.5, so `make signoff` has not been run in this form. Run route-probe-01
   (`runs/route_probe_01.rst`) found the router's memory set by its own
   grouping of windows, not by its thread count; 15 % fewer first-pass
-  markers with a 10 % reserve on M4 to M7 (not yet routed in full, not in
-  the flow); and a route at the markers after the first pass slower than
-  the router's own second pass.
+  markers with a 10 % reserve on M4 to M7; and a route at the markers
+  after the first pass slower than the router's own second pass. Run
+  route-probe-02 (`runs/route_probe_02.rst`) found the memory to be the
+  router's live data (four malloc arenas in place of one per thread left
+  the peak within 0.6 GB), and the reserve on M4 to M7 unfit for the
+  release flow: the final revision's global route at 10 % and at 20 %
+  left hold misses of 150 to 350 ps that repair did not move, and a whole
+  base route at 20 % (R20) left more first-pass markers than one at 10 %
+  and, beside other jobs, took 3 h 24 min against clean-01's 2 h 31 min. The committed reserve is
+  unchanged, so the detailed routes' time, and with it the 6.7 hours,
+  stands.
 - The clock stage names the tree builder's long-wire repeater
   `clkbuf_repeat_*`, and the clock report fails on any register behind a
   cell that is not the tree's (`runs/clock_path_01.rst`). Release 1.0's
@@ -74,6 +82,13 @@ signed off with these changes yet.
   route stops with DRT-1231 on `u_core0.u_write_buffer.slot1[110]` and the
   stage depends on its retry. The pin's access points before the ECO were
   read (route-probe-01); those after it were not, so its cause is not found.
+  On route-probe-02's R20 layout (20 % reserve, a different route) the ECO
+  stage's first attempt routed without DRT-1231, which does not show the
+  cause. `scripts/eco_pin_context.py` lists the cells around such a pin in
+  the routed and the ECO's placed database for the next reading.
+- A CI dry run from a clean clone of commit a4663f7 with an empty HOME
+  printed `ci: 4 passed (ci-function ci-flow mc-ci model), 0 failed` after
+  57 minutes on 3 cores, beside the R20 route and its ECO.
 
 RTL freeze of the base revision is at commit 7843cb7. After freeze an RTL
 change needs a reason from a report, a review or a failing test. The outline
