@@ -184,6 +184,37 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# Routed wires on access points that this session no longer finds
+# ECO_ACCESS=check (trial): the router's pin access runs here on the
+# legalized placement, with the routed wires in place, and
+# scripts/access_point_shift.py compares it with the routed database's:
+# every pin of an unchanged cell whose wire lands on an access point that
+# is gone is listed, and its net's wires are taken out below, so that the
+# router connects it again. The route then keeps this pin access
+# (-no_pin_access). The router stops the process with DRT-1231 when a
+# pin that a wire reaches in its window has no access point there.
+set access_nets {}
+set access_check [expr {[info exists ::env(ECO_ACCESS)] && $::env(ECO_ACCESS) eq "check"}]
+if {$access_check} {
+    set access_list $reports/eco_access_unwire.txt
+    file delete $access_list
+    pin_access
+    save_stage 5_3_eco_access
+    exec openroad -no_init -no_splash -exit -python scripts/access_point_shift.py $build_dir/5_2_route.odb \
+        $build_dir/5_3_eco_access.odb --unwire $access_list >@ stdout 2>@ stderr
+    if {![file exists $access_list]} {
+        error "eco: scripts/access_point_shift.py wrote no $access_list"
+    }
+    set channel [open $access_list]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {$line ne ""} {
+            lappend access_nets [lindex $line 1]
+        }
+    }
+    close $channel
+    puts "eco: [llength $access_nets] routed pins land on an access point that this session does not find"
+}
+
 # Take out the wires of every net on a changed cell
 set changed 0
 set nets [dict create]
@@ -244,6 +275,13 @@ if {[file exists $unwire_file]} {
         }
     }
 }
+foreach name $access_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    dict set nets $name $net
+}
 set unwired 0
 dict for {name net} $nets {
     set wire [$net getWire]
@@ -297,6 +335,9 @@ set route_args [list -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
 if {[info exists ::env(ROUTE_PASSES)]} {
     lappend route_args -droute_end_iter $::env(ROUTE_PASSES) -drc_report_iter_step 1
     puts "eco detailed route bounded to $::env(ROUTE_PASSES) passes"
+}
+if {$access_check} {
+    lappend route_args -no_pin_access
 }
 detailed_route {*}$route_args
 puts "eco detailed route: [drt::detailed_route_num_drvs] violations"

@@ -188,39 +188,88 @@ if {[info exists ::env(ROUTE_PASSES)]} {
 }
 
 # Route pass by pass where asked
-# ROUTE_SCHEDULE=drc keeps the router's first pass and then routes only the
-# nets at markers, with the settings of the router's own fourth and later
-# passes, in place of its second and third passes, which rip up every net
-# of each window with a marker. It is a trial setting: on the base's global
-# route its second pass took 77 minutes to 18,133 markers (route-probe-01,
-# P5), where the router's own took 46 to 11,053 (clean-01).
-proc route_at_markers {route_args passes} {
+# The router's own schedule (OpenROAD's drt, FlexDR.cpp, strategy()) rips
+# up every net of each window with a marker in its first three passes, at
+# window offsets 0, -2 and -5 gcells, and from the fourth pass on rips up
+# only the nets at markers, with a marker cost (32) and twice the fixed
+# shape cost (16). Its rows are kept here with the router's defaults, the
+# shape cost 8 and the marker cost 32: size, offset, maze passes, DRC cost,
+# marker cost, fixed shape cost, marker decay, rip-up mode (0 at markers,
+# 1 every net), follow the guides.
+set router_rows {
+    {7  0 3 8  0  8 0.95 1 true}
+    {7 -2 3 8  8  8 0.95 1 true}
+    {7 -5 3 8  8  8 0.95 1 true}
+}
+foreach {offsets costs} {{0 -1 -2 -3 -4 -5 -6} {8 32 16} {0 -1 -2 -3 -4} {16 32 24}} {
+    foreach offset $offsets {
+        lappend router_rows [list 7 $offset 8 {*}$costs 0.95 0 false]
+    }
+}
+# ROUTE_SCHEDULE names the rows that the route takes, one pass each:
+#   drc    the first row, then the fourth row's settings at every offset
+#          in turn (trial: on the base's global route its second pass took
+#          77 minutes to 18,133 markers, route-probe-01 P5, where the
+#          router's own took 46 to 11,053 in clean-01);
+#   skip3  the router's rows without its third, 0 1 3 4 5 6 ... (trial:
+#          in clean-01 the third pass took 34 minutes to bring 11,053
+#          markers only to 9,947, where the fourth, at the markers, took
+#          22 minutes to 848).
+# The route ends after ROUTE_PASSES + 1 passes or at no marker.
+proc route_in_steps {route_args rows} {
     detailed_route {*}$route_args -single_step_dr
-    drt::step_dr 7 0 3 8 0 8 0.95 1 true
-    puts "detailed route: pass 1, [drt::detailed_route_num_drvs] markers"
-    set offsets {0 -1 -2 -3 -4 -5 -6}
-    for {set pass 0} {$pass < $passes && [drt::detailed_route_num_drvs] > 0} {incr pass} {
-        set offset [lindex $offsets [expr {$pass % 7}]]
-        if {$pass < 7} {
-            drt::step_dr 7 $offset 8 8 32 16 0.95 0 false
-        } else {
-            drt::step_dr 7 $offset 8 16 32 32 0.95 0 false
+    set pass 0
+    foreach row $rows {
+        if {$pass > 0 && [drt::detailed_route_num_drvs] == 0} {
+            break
         }
-        puts "detailed route: pass [expr {$pass + 2}], [drt::detailed_route_num_drvs] markers"
+        set start [clock seconds]
+        drt::step_dr {*}$row
+        incr pass
+        puts [format "detailed route: pass %d (%s), %d markers, %.1f min" $pass $row \
+            [drt::detailed_route_num_drvs] [expr {([clock seconds] - $start) / 60.0}]]
     }
     drt::step_end
 }
-if {[info exists ::env(ROUTE_SCHEDULE)] && $::env(ROUTE_SCHEDULE) eq "drc"} {
-    set passes 6
+set schedule router
+if {[info exists ::env(ROUTE_SCHEDULE)]} {
+    set schedule $::env(ROUTE_SCHEDULE)
+}
+set passes 7
+if {[info exists ::env(ROUTE_PASSES)]} {
+    set passes [expr {$::env(ROUTE_PASSES) + 1}]
+}
+switch -- $schedule {
+    router {
+        set indices {}
+    }
+    drc {
+        set indices {0}
+        for {set pass 1} {$pass < $passes} {incr pass} {
+            lappend indices [expr {3 + ($pass - 1) % 7}]
+        }
+    }
+    skip3 {
+        set indices {0 1}
+        for {set pass 2} {$pass < $passes} {incr pass} {
+            lappend indices [expr {$pass + 1}]
+        }
+    }
+    default {
+        error "ROUTE_SCHEDULE $schedule is not one of router, drc, skip3"
+    }
+}
+if {$indices eq {}} {
+    detailed_route {*}$route_args
+} else {
+    set rows {}
+    foreach index [lrange $indices 0 [expr {$passes - 1}]] {
+        lappend rows [lindex $router_rows $index]
+    }
+    puts "detailed route: schedule $schedule, router's rows [lrange $indices 0 [expr {$passes - 1}]]"
     set step_args [list -output_drc $reports/5_2_route_drc.rpt -output_guide_coverage $reports/5_2_route_guides.csv \
         -verbose 1 -drc_report_iter_step 1]
-    if {[info exists ::env(ROUTE_PASSES)]} {
-        set passes $::env(ROUTE_PASSES)
-    }
-    puts "detailed route: first pass, then up to $passes passes at the markers"
-    route_at_markers $step_args $passes
-} else {
-    detailed_route {*}$route_args
+    route_in_steps $step_args $rows
 }
 
 # Repair antennas and route the changes

@@ -13,6 +13,8 @@ import sys
 
 import odb
 
+import odb_files
+
 parser = argparse.ArgumentParser()
 parser.add_argument("before", help="the routed database (5_2_route.odb)")
 parser.add_argument("after", help="the ECO's placed database (5_3_eco_placed.odb)")
@@ -26,14 +28,7 @@ def fail(message):
 
 
 def open_block(path):
-    if not os.path.isfile(path):
-        fail(f"no file {path}")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{path} holds no block")
-    return database, chip.getBlock()
+    return odb_files.open_block(path, "eco_pin_context")
 
 
 def cells_near(block, box, reach):
