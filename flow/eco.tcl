@@ -190,9 +190,13 @@ check_placement -verbose
 # scripts/access_point_shift.py compares it with the routed database's:
 # every pin of an unchanged cell whose wire lands on an access point that
 # is gone is listed, and its net's wires are taken out below, so that the
-# router connects it again. The route then keeps this pin access
-# (-no_pin_access). The router stops the process with DRT-1231 when a
-# pin that a wire reaches in its window has no access point there.
+# router connects it again. The router stops the process with DRT-1231
+# when a pin that a wire reaches in its window has no access point there.
+# On route-12's layout the list was empty (runs/route_12.rst). A route
+# that kept this pin access (detailed_route -no_pin_access) in place of
+# finding its own left 18,862 markers at 70 % of its first pass after
+# 23 minutes, where the ECO's first pass leaves under a thousand, and was
+# stopped; the route finds its own.
 set access_nets {}
 set access_check [expr {[info exists ::env(ECO_ACCESS)] && $::env(ECO_ACCESS) eq "check"}]
 if {$access_check} {
@@ -335,9 +339,6 @@ set route_args [list -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
 if {[info exists ::env(ROUTE_PASSES)]} {
     lappend route_args -droute_end_iter $::env(ROUTE_PASSES) -drc_report_iter_step 1
     puts "eco detailed route bounded to $::env(ROUTE_PASSES) passes"
-}
-if {$access_check} {
-    lappend route_args -no_pin_access
 }
 detailed_route {*}$route_args
 puts "eco detailed route: [drt::detailed_route_num_drvs] violations"

@@ -549,3 +549,14 @@ reached.
      - 44,609
      - \-
      - `route_probe_02.rst`
+   * - route-12
+     - ec484d7
+     - Base revision from an empty build folder, ``make route`` with ``ROUTE_SCHEDULE=skip3`` (router's rows 0, 1, 3 to 7), 12 threads: 39,193 / 11,051 / 1,030 / 168 / 75 / 22 / 1 markers in 3 h 02 min at a peak of 26.6 GB on a machine 1.4 times slower than clean-01's; then ``make eco``: setup -42.1 ps on the extracted route, 20 cells changed, first attempt routed without DRT-1231 to 0 markers in 23.0 min at a peak of 28.2 GB; not taken further (no sign-off run)
+     - +12.9 (global route)
+     - 0
+     - +8.1 (global route)
+     - 0
+     - 1 after the route
+     - 44,609
+     - \-
+     - `route_12.rst`

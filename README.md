@@ -78,6 +78,19 @@ signed off with these changes yet.
   19c56d6 with an empty HOME printed `ci: 4 passed (ci-function ci-flow
   mc-ci model), 0 failed` after 57 minutes on 3 cores, beside a 12-thread
   route.
+- The detailed route can leave out the router's third pass
+  (`ROUTE_SCHEDULE=skip3` in `flow/route.tcl`: the router's own rows 0, 1,
+  3 to 7, stepped one pass at a time). Run route-12 (`runs/route_12.rst`,
+  commit ec484d7's flow) routed the base's global route this way in
+  3 h 02 min on a machine 1.4 times slower than clean-01's, at a peak of
+  26.6 GB: its first two passes repeated route-11c's markers exactly
+  (39,193 and 11,051), its third, at the markers, reached 1,030 (the
+  router's own schedule reaches 1,009 one pass later), and it ended at
+  1 marker against clean-01's 21. The saving is estimated at about
+  22 minutes a route at clean-01's speed, which brings the two lanes'
+  estimate to about 6 hours, still above the aim of 4.5. The setting is
+  not yet the default: no route made with it has been signed off, and the
+  final revision has not been routed with it.
 - Still open from the review of release 1.0: the base ECO stage's first
   route stops with DRT-1231 on `u_core0.u_write_buffer.slot1[110]` and the
   stage depends on its retry. The pin's access points before the ECO were
@@ -85,7 +98,19 @@ signed off with these changes yet.
   On route-probe-02's R20 layout (20 % reserve, a different route) the ECO
   stage's first attempt routed without DRT-1231, which does not show the
   cause. `scripts/eco_pin_context.py` lists the cells around such a pin in
-  the routed and the ECO's placed database for the next reading.
+  the routed and the ECO's placed database for the next reading. Run
+  route-12 ruled out two causes read in the router's source: the clock
+  nets' non-default rules, which the ECO takes off, do not change any
+  cell's pin access (381 classes with and without them), and the ECO's
+  session, which finds pin access with the routed wires in place, gave no
+  unchanged cell's pin a different access point on route-12's layout
+  (`scripts/access_point_shift.py`, `ECO_ACCESS=check`). Its ECO
+  stage, as committed, routed on its first attempt to 0 markers in
+  23 minutes, which shows the stop is not bound to every layout but not its
+  cause. The item stays open.
+- A CI dry run from a clean clone of commit ec484d7 with an empty HOME
+  printed `ci: 4 passed (ci-function ci-flow mc-ci model), 0 failed` after
+  64 minutes on 3 cores, beside route-12's 12-thread route.
 - A CI dry run from a clean clone of commit a4663f7 with an empty HOME
   printed `ci: 4 passed (ci-function ci-flow mc-ci model), 0 failed` after
   57 minutes on 3 cores, beside the R20 route and its ECO.
