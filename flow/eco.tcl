@@ -85,6 +85,17 @@ global_route -start_incremental
 # 3 % under SS: on route-11c with a limit of 75 ps here, one leaf
 # (clknet_4_10__leaf__39720_, BUFx16f, 18 registers up to 30 um away)
 # read 65.5 ps at SS and 63.5 ps at TT, and was left as it was.
+# A repeater puts one buffer more on its loads' clock path. Where the leaf's
+# driver is fed through one of the clock stage's delay buffers
+# (clock_delay_*, flow/cts.tcl) that feeds nothing else, that delay buffer
+# is taken out, so that the repeated loads keep their count of buffers and
+# the rest of the leaf loses one. On route-12's layout the same leaf got
+# three repeaters behind its delay buffer (clock_delay_344, BUFx4), and its
+# repeated registers read up to 410.2 ps at SS on the final extraction,
+# where every other register read 322.8 to 387.7 ps: 87.4 ps of skew
+# against the limit of 80 (runs/route_12.rst). Timed on placement
+# estimates with and without that delay buffer, the leaf's registers moved
+# from 364.7 to 393.8 ps to 335.6 to 364.8 ps.
 set leaf_slew_limit 55.0
 set repeat_reach 15.0
 set repeat_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -94,6 +105,7 @@ lassign [register_clock_slews $leaf_slew_limit] worst slow_nets
 puts [format "clock leaves: worst register clock slew %.1f ps at SS, %d nets with registers over %.0f ps" \
     $worst [dict size $slow_nets] $leaf_slew_limit]
 set repeaters 0
+set delays_removed 0
 foreach name [dict keys $slow_nets] {
     set net [sta::sta_to_db_net [get_nets $name]]
     set driver ""
@@ -110,6 +122,12 @@ foreach name [dict keys $slow_nets] {
         puts "clock leaves: $name has no driver cell, left as it is"
         continue
     }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_inst [$iterm getInst]
+        }
+    }
+    set repeaters_before $repeaters
     lassign $driver driver_x driver_y
     set far {}
     foreach load $loads {
@@ -153,9 +171,37 @@ foreach name [dict keys $slow_nets] {
         }
         incr repeaters
     }
+
+    # Take out the delay buffer in front of a repeated leaf's driver
+    if {$repeaters == $repeaters_before} {
+        continue
+    }
+    set driver_input [$driver_inst findITerm A]
+    if {$driver_input eq "NULL" || [$driver_input getNet] eq "NULL"} {
+        continue
+    }
+    set between [$driver_input getNet]
+    set delay ""
+    foreach iterm [$between getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set delay [$iterm getInst]
+        }
+    }
+    if {$delay eq "" || ![string match clock_delay_* [$delay getName]]
+        || [llength [$between getITerms]] != 2 || [llength [$between getBTerms]] != 0} {
+        continue
+    }
+    set parent [[$delay findITerm A] getNet]
+    puts [format "clock leaves: %s: delay buffer %s (%s) taken out, driver %s fed from %s" \
+        $name [$delay getName] [[$delay getMaster] getName] [$driver_inst getName] [$parent getName]]
+    $driver_input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $between
+    $driver_input connect $parent
+    incr delays_removed
 }
 global_connect
-puts "clock leaves: $repeaters repeaters added"
+puts "clock leaves: $repeaters repeaters added, $delays_removed delay buffers taken out"
 lassign [register_clock_slews $leaf_slew_limit] worst slow_nets
 puts [format "clock leaves: after repeating, worst register clock slew %.1f ps at SS (the changed nets without wire loads), %d nets over %.0f ps" \
     $worst [dict size $slow_nets] $leaf_slew_limit]

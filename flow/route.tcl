@@ -216,6 +216,14 @@ foreach {offsets costs} {{0 -1 -2 -3 -4 -5 -6} {8 32 16} {0 -1 -2 -3 -4} {16 32 
 #          markers only to 9,947, where the fourth, at the markers, took
 #          22 minutes to 848).
 # The route ends after ROUTE_PASSES + 1 passes or at no marker.
+# ROUTE_WINDOW_SIZES (trial, stepped schedules only) gives the window size in
+# gcells of the first passes in turn, in place of the rows' 7. The router
+# keeps every window of one checkerboard class (a quarter of the windows, up
+# to 1,024) until the class ends, each with its nets' data over the window
+# and a margin of 2 um around it, so that the margin's share of that memory
+# falls as the window grows. Trial: at 14 gcells the first group held half
+# the memory of 7 and left 19 % fewer markers, but took twice the processor
+# time (runs/route_probe_03.rst), so the rows keep 7.
 proc route_in_steps {route_args rows} {
     detailed_route {*}$route_args -single_step_dr
     set pass 0
@@ -260,11 +268,27 @@ switch -- $schedule {
     }
 }
 if {$indices eq {}} {
+    if {[info exists ::env(ROUTE_WINDOW_SIZES)]} {
+        error "ROUTE_WINDOW_SIZES needs a stepped ROUTE_SCHEDULE (drc or skip3)"
+    }
     detailed_route {*}$route_args
 } else {
     set rows {}
     foreach index [lrange $indices 0 [expr {$passes - 1}]] {
         lappend rows [lindex $router_rows $index]
+    }
+    if {[info exists ::env(ROUTE_WINDOW_SIZES)]} {
+        set pass 0
+        foreach size $::env(ROUTE_WINDOW_SIZES) {
+            if {![string is integer -strict $size] || $size < 3} {
+                error "ROUTE_WINDOW_SIZES: $size is not a window size of 3 gcells or more"
+            }
+            if {$pass < [llength $rows]} {
+                lset rows $pass 0 $size
+            }
+            incr pass
+        }
+        puts "detailed route: window sizes of the first passes $::env(ROUTE_WINDOW_SIZES)"
     }
     puts "detailed route: schedule $schedule, router's rows [lrange $indices 0 [expr {$passes - 1}]]"
     set step_args [list -output_drc $reports/5_2_route_drc.rpt -output_guide_coverage $reports/5_2_route_guides.csv \

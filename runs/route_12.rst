@@ -116,9 +116,67 @@ four passes. The attempt took 23.0 min at a peak of 28.2 GB, the extraction
 1.3 min. No stage after it (fill, GDS, views, sign-off run, own checks) was
 run on this layout.
 
+Fill, views, sign-off and own checks
+------------------------------------
+
+In the next working session the build folder was still there, and
+``make signoff-base`` (3 threads, one check at a time, beside the final
+revision's route) took route-12's ECO database on, from commit ec617c3's
+flow: fill and final database 4.6 min, GDS 0.4 min, views 8.1 min, the
+whole sign-off run 72.5 min at ``-j 3`` (peak 10.2 GB), then the other
+own checks and self-tests 66 min, one after the other.
+
+.. code-block:: text
+
+   SIGNOFF PASS l2x_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its nearest items: setup +3.1 ps at func SS (``u_spine.port[2].u_window.oldest[0]``
+to a clock gate's enable; clean-01: +15.3 ps), hold +1.2 ps at FF
+(``u_spine.port[3].u_window.slot[1].wdata_q[120]`` to ``wdata_q[124]``'s scan
+input), clock slew at TT 54.9 ps (limit 60), port registers at most 37.0 ps
+from the mean at FF (limit 58.8), static drop 2.60 % and 2.48 %, 0 routing
+violations, opens or shorts, power 89.17 mW on the workload at TT
+(estimate), 901,145 um of wire.
+
+Of the twelve own checks and self-tests, eleven passed: 16 of 16 scan chains, idle power
+8.52 %, utilization 42.17 %, SLVT 10.40 % of 55,138 cells, the committed
+feed points, the X check and every self-test. ``make clock-report-final``
+failed at SS:
+
+.. code-block:: text
+
+   clock: insertion delay min 322.8 ps, mean 357.2 ps, max 410.2 ps
+   clock: skew 87.4 ps, limit 80.0 ps
+   clock: 2746 port registers, at most 34.4 ps from the mean
+   CLOCK FAIL
+
+The 11 latest registers (393.4 to 410.2 ps) are the ones that the ECO
+stage's three leaf repeaters (``clock_repeat_0`` to ``_2``, BUFx12f) took
+off ``clknet_4_10__leaf__39720_``, the leaf that read 66.1 ps of clock slew
+at SS; every other register read 322.8 to 387.7 ps. That leaf's driver
+(``clkbuf_4_10__f__39720_``, BUFx16f) is fed through one of the clock
+stage's delay buffers (``clock_delay_344``, BUFx4), which the tree's
+balance put there when the leaf read early on placement estimates. The
+repeater adds a buffer to its loads' path behind the delay buffer, so
+those loads come last, and the hold item above is one of them. In
+clean-01 the same leaf got the same three repeaters and the skew read
+74.2 ps; this route's wires took the rest. Timed on placement estimates
+(a scratch session on this final database), the leaf's registers read
+364.7 to 393.8 ps with the repeaters, and 335.6 to 364.8 ps with the
+repeaters and without the delay buffer.
+
+The ECO stage now takes that delay buffer out where it repeats a leaf
+whose driver is fed through a ``clock_delay_*`` buffer that feeds nothing
+else (``flow/eco.tcl``). Its session, stopped before the route
+(``ECO_NO_ROUTE=1``, in a scratch folder), took ``clock_delay_344`` out and
+changed 21 cells.
+
+The sign-off run wrote its figures to ``runs/signoff.csv``; they are not
+committed there, since this layout failed an own check, and stand above.
+
 What was not done
 -----------------
 
-The final revision was not routed with this schedule, and no route of either
-revision has been signed off with it. The default of ``ROUTE_SCHEDULE`` is
-still the router's own schedule.
+The final revision was not routed with this schedule in this run (see
+mc-route-04), and the default of ``ROUTE_SCHEDULE`` is still the router's
+own schedule.

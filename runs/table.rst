@@ -551,12 +551,23 @@ reached.
      - `route_probe_02.rst`
    * - route-12
      - ec484d7
-     - Base revision from an empty build folder, ``make route`` with ``ROUTE_SCHEDULE=skip3`` (router's rows 0, 1, 3 to 7), 12 threads: 39,193 / 11,051 / 1,030 / 168 / 75 / 22 / 1 markers in 3 h 02 min at a peak of 26.6 GB on a machine 1.4 times slower than clean-01's; then ``make eco``: setup -42.1 ps on the extracted route, 20 cells changed, first attempt routed without DRT-1231 to 0 markers in 23.0 min at a peak of 28.2 GB; not taken further (no sign-off run)
+     - Base revision from an empty build folder, ``make route`` with ``ROUTE_SCHEDULE=skip3`` (router's rows 0, 1, 3 to 7), 12 threads: 39,193 / 11,051 / 1,030 / 168 / 75 / 22 / 1 markers in 3 h 02 min at a peak of 26.6 GB on a machine 1.4 times slower than clean-01's; then ``make eco``: setup -42.1 ps on the extracted route, 20 cells changed, first attempt routed without DRT-1231 to 0 markers in 23.0 min at a peak of 28.2 GB; in the next session fill, GDS, views, the whole sign-off run (``SIGNOFF PASS``, 28 passed, 72.5 min at ``-j 3``) and the own checks: 11 of 12 passed, ``make clock-report-final`` failed with 87.4 ps of skew at SS (limit 80), the ECO's three leaf repeaters behind a clock-stage delay buffer
+     - +3.1 (sign-off, func SS)
+     - 0
+     - +1.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off routing)
+     - 44,609
+     - 8,526.6 (final, with tree and repair)
+     - `route_12.rst`
+   * - route-probe-03
+     - the commit that adds ``route_probe_03.rst``
+     - Base global route of route-12, first pass with the router's window at 14 gcells in place of 7 (``ROUTE_WINDOW_SIZES=14``), 2 threads, stopped after its first group: 8.1 GB at the group's end against 14.2 GB at size 7 (route-probe-01 P3), 9,195 markers against 11,402, twice the processor time; setting not used
      - +12.9 (global route)
      - 0
      - +8.1 (global route)
      - 0
-     - 1 after the route
+     - 9,195 at 30 % of the first pass
      - 44,609
      - \-
-     - `route_12.rst`
+     - `route_probe_03.rst`
