@@ -211,10 +211,13 @@ foreach {offsets costs} {{0 -1 -2 -3 -4 -5 -6} {8 32 16} {0 -1 -2 -3 -4} {16 32 
 #          in turn (trial: on the base's global route its second pass took
 #          77 minutes to 18,133 markers, route-probe-01 P5, where the
 #          router's own took 46 to 11,053 in clean-01);
-#   skip3  the router's rows without its third, 0 1 3 4 5 6 ... (trial:
-#          in clean-01 the third pass took 34 minutes to bring 11,053
+#   skip3  the default: the router's rows without its third, 0 1 3 4 5 6 ...
+#          In clean-01 the third pass took 34 minutes to bring 11,053
 #          markers only to 9,947, where the fourth, at the markers, took
-#          22 minutes to 848).
+#          22 minutes to 848. Without it the base's route ended at 1
+#          marker (route-12) and the final revision's at 8 (mc-route-04),
+#          and both were signed off after their ECO stages;
+#   router the router's own schedule (detailed_route in one call).
 # The route ends after ROUTE_PASSES + 1 passes or at no marker.
 # ROUTE_WINDOW_SIZES (trial, stepped schedules only) gives the window size in
 # gcells of the first passes in turn, in place of the rows' 7. The router
@@ -239,7 +242,7 @@ proc route_in_steps {route_args rows} {
     }
     drt::step_end
 }
-set schedule router
+set schedule skip3
 if {[info exists ::env(ROUTE_SCHEDULE)]} {
     set schedule $::env(ROUTE_SCHEDULE)
 }

@@ -561,7 +561,7 @@ reached.
      - 8,526.6 (final, with tree and repair)
      - `route_12.rst`
    * - route-probe-03
-     - the commit that adds ``route_probe_03.rst``
+     - e5636a3
      - Base global route of route-12, first pass with the router's window at 14 gcells in place of 7 (``ROUTE_WINDOW_SIZES=14``), 2 threads, stopped after its first group: 8.1 GB at the group's end against 14.2 GB at size 7 (route-probe-01 P3), 9,195 markers against 11,402, twice the processor time; setting not used
      - +12.9 (global route)
      - 0
@@ -571,3 +571,25 @@ reached.
      - 44,609
      - \-
      - `route_probe_03.rst`
+   * - eco-12b
+     - e5636a3
+     - Route-12's routed base again through the ECO stage with the repeated leaf's delay buffer taken out (first attempt, 0 markers, 32.9 min, 26.0 GB), fill, GDS, views, the whole sign-off run by hand (``SIGNOFF PASS``, 29 passed, 41 min at ``-j 5``); own checks: every one passed, skew 64.9 ps SS and 63.9 ps FF (route-12: 87.4 ps SS), every self-test failed on its planted fault
+     - +3.7 (sign-off, func SS)
+     - 0
+     - +2.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off routing)
+     - 44,609
+     - 8,526.5 (final, with tree and repair)
+     - `mc_route_04.rst`
+   * - mc-route-04
+     - e5636a3
+     - Final revision's saved global route, ``make mc-routed`` with ``ROUTE_SCHEDULE=skip3``, 12 threads: 38,146 / 11,114 / 729 / 106 / 10 / 8 / 8 markers in 2 h 43 min at 26.2 GB; ECO first attempt 0 markers (30.0 min, 28.7 GB); fill, GDS, views, the whole sign-off run (``SIGNOFF PASS``, 29 passed, 56 min at ``-j 5``); own checks: every one passed, skew 72.3 ps SS and 63.1 ps FF, the LEF comparison and its self-test
+     - +5.4 (sign-off, func SS)
+     - 0
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0 (sign-off routing)
+     - 42,994
+     - 8,506.8 (final, with tree and repair)
+     - `mc_route_04.rst`

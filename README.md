@@ -37,36 +37,70 @@ notes: `doc/release_1.0.rst`.
 - `signoff run --release` passed on both final layouts (`runs/signoff.rst`).
 
 Still open: `make signoff` has not run in one invocation from a clean
-checkout (the two halves above ran with the same flow code), and the final
-revision's utilization stays at 42.24 % against the plan's near 47 %
+checkout (the two halves above ran with the same flow code), and from
+measured stage times it would take about 8.7 hours on the machine of
+mc-route-04 and 6.3 at clean-01's speed, against the aim of 4.5; the
+final revision's utilization stays at 42.24 % against the plan's near 47 %
 (`signoff/pending`, row `mc_utilization`). Figures below name their run
 (records in `runs/`) and the commit that holds them.
 
-Since release 1.0 the flow has changed as follows; no layout has been
-signed off with these changes yet.
+Since release 1.0 the flow has changed as follows. Run mc-route-04
+(`runs/mc_route_04.rst`, commit e5636a3's flow) took both revisions with
+these changes to `SIGNOFF PASS` from saved routes, each made without the
+router's third pass: the base from route-12's route, its ECO stage run
+again with the change below (eco-12b: `SIGNOFF PASS l2x_slice`, 29 passed,
+setup +3.7 ps, hold +2.4 ps, skew 64.9 ps), and the final revision from
+its own (`SIGNOFF PASS l2x_slice_mc`, 29 passed, setup +5.4 ps, hold
++1.8 ps, skew 72.3 ps), with every own check and self-test passing. The
+base's sign-off run was started by hand beside the final revision's, since
+make runs the two one after the other. That run was not one `make signoff`
+from a clean checkout, and its layouts are not a release.
 
 - `make signoff` runs the two revisions in two lanes of one make run, with
   the final revision's front end beside the base's detailed route and the
   base's views, sign-off run and checks beside the final revision's route,
   and records every stage's wall time and peak memory. The detailed route
   is a stage of its own that always starts from the saved global route.
-  At clean-01's stage times (two detailed routes of 2 h 31 min and
-  2 h 08 min, which must run one after the other at 23 to 27 GB each) the
-  two lanes would take about 6.7 hours on this machine, against the aim of
-  4.5, so `make signoff` has not been run in this form. Run route-probe-01
-  (`runs/route_probe_01.rst`) found the router's memory set by its own
-  grouping of windows, not by its thread count; 15 % fewer first-pass
-  markers with a 10 % reserve on M4 to M7; and a route at the markers
-  after the first pass slower than the router's own second pass. Run
-  route-probe-02 (`runs/route_probe_02.rst`) found the memory to be the
-  router's live data (four malloc arenas in place of one per thread left
-  the peak within 0.6 GB), and the reserve on M4 to M7 unfit for the
-  release flow: the final revision's global route at 10 % and at 20 %
-  left hold misses of 150 to 350 ps that repair did not move, and a whole
-  base route at 20 % (R20) left more first-pass markers than one at 10 %
-  and, beside other jobs, took 3 h 24 min against clean-01's 2 h 31 min. The committed reserve is
-  unchanged, so the detailed routes' time, and with it the 6.7 hours,
-  stands.
+  From this machine's stage times in route-12 and mc-route-04 (front ends
+  51 min side by side, routes of 3 h 02 min and 2 h 43 min one after the
+  other, ECO stages of 34 and 31 min, the final revision's views, sign-off
+  run and checks about an hour after its ECO), the two lanes would take
+  about 8.7 hours on this machine and about 6.3 at clean-01's speed,
+  against the aim of 4.5, so `make signoff` has not been run in this form.
+- The router's memory (runs route-probe-01 to -03): each pass sorts its
+  windows into four interleaved groups, and every worker of a group keeps
+  its nets until the whole group is routed, so the memory follows the die
+  and not the thread count (23 to 27 GB at the peak); each worker holds a
+  margin of 2 um round its window of 4 um, four times the window's area.
+  A window of 14 gcells in place of 7 halved the first group's memory
+  (8.1 against 14.2 GB) and left 19 % fewer markers, but took twice the
+  processor time (`runs/route_probe_03.rst`). Memory is not the only bound
+  on two routes side by side: route-12's passes took 27 processor-hours
+  and mc-route-04's 28, which on 15 cores is 3.6 hours of routing alone.
+  A 10 % reserve on M4 to M7 takes 15 % of the first pass's markers away
+  (route-probe-01) but is unfit for the release flow: the final revision's
+  global route at 10 and 20 % left hold misses of 150 to 350 ps that
+  repair did not move (route-probe-02). The committed reserve is
+  unchanged.
+- The detailed route leaves out the router's third pass
+  (`ROUTE_SCHEDULE=skip3` in `flow/route.tcl`: the router's own rows 0, 1,
+  3 to 7, stepped one pass at a time); it is the default since both
+  revisions were signed off with it. The base's route (route-12,
+  `runs/route_12.rst`) left 39,193 / 11,051 / 1,030 / 168 / 75 /
+  22 / 1 markers in 3 h 02 min at a peak of 26.6 GB, the final revision's
+  (mc-route-04) 38,146 / 11,114 / 729 / 106 / 10 / 8 / 8 in 2 h 43 min at
+  26.2 GB, on a machine 1.4 times slower than clean-01's; the first two
+  passes repeat earlier runs exactly, and each route ends with fewer
+  markers than the router's own schedule left (21 and 12). The saving is
+  estimated at about 22 minutes a route at clean-01's speed.
+- The ECO stage takes out the clock stage's delay buffer in front of a
+  clock leaf that it repeats (`flow/eco.tcl`). On route-12's layout the
+  leaf `clknet_4_10__leaf__39720_` got three repeaters behind its delay
+  buffer, and `make clock-report-final` failed with 87.4 ps of skew at SS
+  (limit 80), the repeaters' registers last at up to 410.2 ps, though
+  that layout's sign-off run passed. With the delay buffer taken out, the
+  same route's skew reads 64.9 ps at SS and 63.9 ps at FF (eco-12b,
+  `runs/mc_route_04.rst`).
 - The clock stage names the tree builder's long-wire repeater
   `clkbuf_repeat_*`, and the clock report fails on any register behind a
   cell that is not the tree's (`runs/clock_path_01.rst`). Release 1.0's
@@ -75,45 +109,21 @@ signed off with these changes yet.
   figures with the new name.
 - `make ci` also runs the ordering models, and ends with a count of the
   steps that passed and failed. A dry run from a clean clone of commit
-  19c56d6 with an empty HOME printed `ci: 4 passed (ci-function ci-flow
-  mc-ci model), 0 failed` after 57 minutes on 3 cores, beside a 12-thread
-  route.
-- The detailed route can leave out the router's third pass
-  (`ROUTE_SCHEDULE=skip3` in `flow/route.tcl`: the router's own rows 0, 1,
-  3 to 7, stepped one pass at a time). Run route-12 (`runs/route_12.rst`,
-  commit ec484d7's flow) routed the base's global route this way in
-  3 h 02 min on a machine 1.4 times slower than clean-01's, at a peak of
-  26.6 GB: its first two passes repeated route-11c's markers exactly
-  (39,193 and 11,051), its third, at the markers, reached 1,030 (the
-  router's own schedule reaches 1,009 one pass later), and it ended at
-  1 marker against clean-01's 21. The saving is estimated at about
-  22 minutes a route at clean-01's speed, which brings the two lanes'
-  estimate to about 6 hours, still above the aim of 4.5. The setting is
-  not yet the default: no route made with it has been signed off, and the
-  final revision has not been routed with it.
-- Still open from the review of release 1.0: the base ECO stage's first
-  route stops with DRT-1231 on `u_core0.u_write_buffer.slot1[110]` and the
-  stage depends on its retry. The pin's access points before the ECO were
-  read (route-probe-01); those after it were not, so its cause is not found.
-  On route-probe-02's R20 layout (20 % reserve, a different route) the ECO
-  stage's first attempt routed without DRT-1231, which does not show the
-  cause. `scripts/eco_pin_context.py` lists the cells around such a pin in
-  the routed and the ECO's placed database for the next reading. Run
-  route-12 ruled out two causes read in the router's source: the clock
-  nets' non-default rules, which the ECO takes off, do not change any
-  cell's pin access (381 classes with and without them), and the ECO's
-  session, which finds pin access with the routed wires in place, gave no
-  unchanged cell's pin a different access point on route-12's layout
-  (`scripts/access_point_shift.py`, `ECO_ACCESS=check`). Its ECO
-  stage, as committed, routed on its first attempt to 0 markers in
-  23 minutes, which shows the stop is not bound to every layout but not its
-  cause. The item stays open.
-- A CI dry run from a clean clone of commit ec484d7 with an empty HOME
-  printed `ci: 4 passed (ci-function ci-flow mc-ci model), 0 failed` after
-  64 minutes on 3 cores, beside route-12's 12-thread route.
-- A CI dry run from a clean clone of commit a4663f7 with an empty HOME
-  printed `ci: 4 passed (ci-function ci-flow mc-ci model), 0 failed` after
-  57 minutes on 3 cores, beside the R20 route and its ECO.
+  e5636a3 with an empty HOME printed `ci: 4 passed (ci-function ci-flow
+  mc-ci model), 0 failed` after 58 minutes on 3 cores, beside the ECO
+  stage of mc-route-04.
+- Listed, not fixed, after three readings: release 1.0's base ECO stage
+  stopped its first route with DRT-1231 on
+  `u_core0.u_write_buffer.slot1[110]`, and the stage depends on its retry.
+  The router raises it when a wire reaches a pin in the window being
+  routed and none of the pin's access points lies in that window. The
+  pin's access points before the ECO (route-probe-01), the clock nets'
+  non-default rules that the ECO takes off (381 pin-access classes with
+  and without them) and pin access found with the routed wires in place
+  (no unchanged cell's pin lost an access point, `ECO_ACCESS=check`) gave
+  no cause (`runs/route_12.rst`). Best figure: the first attempt routed
+  on every layout made since, R20 of route-probe-02, route-12 twice and
+  mc-route-04 for both revisions (0 markers in 23 to 33 minutes).
 
 RTL freeze of the base revision is at commit 7843cb7. After freeze an RTL
 change needs a reason from a report, a review or a failing test. The outline
@@ -235,7 +245,7 @@ and power figure that passes through them is an estimate.
 | `make synth`, `make floorplan`, `make place` | Synthesis and the placement stages, each saving a database in `build/l2x_slice/` |
 | `make xcheck` | Four-state reset check of the RTL in Icarus (`make xcheck-selftest` shows it failing on a planted fault) |
 | `make flow-reports` | Utilization, SLVT share, worst paths by group, region densities, a trial global route and the placement picture |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | Clock tree, global route with its repair (saved as `5_1_grt.odb`), detailed route from that saved database in a session of its own, repair on the extracted route with the changes routed again, fill, stream and hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order and run table (`ROUTE_FROM_GRT=1` and `GRT_ONLY=1` select the half of `flow/route.tcl` that each stage runs; `GRT_ADJUSTMENTS` replaces the global route's reserve for a trial; `ROUTE_SCHEDULE=drc` keeps the router's first pass and then routes only at the markers, a trial that was slower here (`runs/route_probe_01.rst`); `ROUTE_PASSES=N` bounds the router's passes, in the ECO too; `ROUTE_THREADS` sets its threads; `ECO_SKIP=1` passes a trial route through the ECO unchanged, `ECO_NO_ROUTE=1` stops it before its route; its extraction runs in a session of its own, `flow/extract.tcl`) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | Clock tree, global route with its repair (saved as `5_1_grt.odb`), detailed route from that saved database in a session of its own, repair on the extracted route with the changes routed again, fill, stream and hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order and run table (`ROUTE_FROM_GRT=1` and `GRT_ONLY=1` select the half of `flow/route.tcl` that each stage runs; `GRT_ADJUSTMENTS` replaces the global route's reserve for a trial; the route leaves out the router's third pass by default, `ROUTE_SCHEDULE=router` runs the router's own schedule in one call and `ROUTE_SCHEDULE=drc` keeps the router's first pass and then routes only at the markers, a trial that was slower here (`runs/route_probe_01.rst`); `ROUTE_WINDOW_SIZES` sets the router's window for the first passes of a stepped schedule, a trial (`runs/route_probe_03.rst`); `ROUTE_PASSES=N` bounds the router's passes, in the ECO too; `ROUTE_THREADS` sets its threads; `ECO_SKIP=1` passes a trial route through the ECO unchanged, `ECO_NO_ROUTE=1` stops it before its route; its extraction runs in a session of its own, `flow/extract.tcl`) |
 | `make clock-report`, `make clock-report-final`, `make clock-report-selftest` | Skew and insertion delay per corner, after the tree and on the final layout; the report also traces every register's clock pin back to the clock port and fails on any cell that is not the tree's (the tree builder's `clkbuf_*` and `delaybuf_*`, the clock stage's `clkbuf_split_*`, `clkbuf_repeat_*`, `clock_delay_*` and `gate_delay_*`, the ECO stage's `clock_repeat_*`, and the clock gates). The self-test plants a plain buffer before one register and must see the report fail |
 | `make layout-image`, `make ir-image` | Pictures of the final stream (macros, regions, M5 to M7 wiring) and of the static drop of VDD from the sign-off run |
 | `make lef-compare` | Compares the two revisions' abstracts: outline, pin names, layers and places (`make lef-compare-selftest` shows it failing on a moved pin) |
