@@ -44,7 +44,7 @@ ci-function: xcheck xcheck-selftest
 
 ci-flow: place-ci
 	signoff run $(CONFIG) --early build/l2x_slice/3_3_gpl.odb -j 4
-	$(MAKE) --no-print-directory scan-shift scan-shift-selftest
+	$(MAKE) --no-print-directory scan-shift scan-shift-selftest trim-check trim-selftest
 
 # Compare the locked limits with the project's copies
 lock:
@@ -175,10 +175,13 @@ idle-power-selftest:
 # base revision's detailed route, and the base revision's views, sign-off
 # run and own checks beside the final revision's detailed route. The final
 # revision's detailed route waits for the base revision's ECO stage, so
-# that no two routes run side by side (each takes up to 27 GB), and the
-# stages beside a route run on fewer threads (LANE_THREADS), so that the
-# route's 12 threads and theirs fill the 15 cores. Every stage's wall time
-# and peak memory go to build/backend/stages.txt.
+# that no two routes run side by side: with the heap trim thread (flow/trim,
+# checked first by trim-check) a route still holds up to 22.5 GB at the end
+# of each group of router windows (route-probe-04), and two such peaks
+# would not fit the machine's 47 GB. The stages beside a route run on fewer
+# threads (LANE_THREADS), so that the route's 12 threads and theirs fill
+# the 15 cores. Every stage's wall time and peak memory go to
+# build/backend/stages.txt.
 SIGNOFF_THREADS ?= 8
 CHECK_JOBS ?= 6
 LANE_THREADS ?= 3
@@ -192,6 +195,7 @@ signoff:
 	@mkdir -p build/backend
 	@rm -f $(SIGNOFF_STATUS)_base.status $(SIGNOFF_STATUS)_final.status
 	@echo "signoff: started $$(date '+%F %T')" | tee -a build/backend/stages.txt
+	@$(MAKE) --no-print-directory trim-check
 	@$(MAKE) --no-print-directory -k -j 2 signoff-base mc-signoff \
 	    MC_NUM_CORES=$(LANE_THREADS) BASE_SIGNOFF_THREADS=$(LANE_THREADS) BASE_CHECK_JOBS=1 || true
 	@echo "signoff: ended $$(date '+%F %T')" | tee -a build/backend/stages.txt

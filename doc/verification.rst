@@ -240,6 +240,14 @@ plants a fault and must see the check fail.
        compares its abstract with the base's (``make lef-compare``)
      - The base's run of the self-tests above, and
        ``make lef-compare-selftest``
+   * - ``make trim-check``
+     - Builds the router's heap trim library (``flow/trim``), runs a test
+       program (``tests/cases/trim_probe.c``) that frees 256 MB below its
+       heap's top with the library loaded at a 1 s period, and passes only
+       if its resident memory falls under a quarter within 3 s; a malformed
+       ``L2X_TRIM_SECONDS`` must stop the program. It runs in ``ci-flow``
+       and first in ``make signoff``
+     - ``make trim-selftest``: the same program with the trim thread off
    * - ``make model``
      - Checks the Murphi ordering models with Rumur, for both revisions, and
        checks that each model variant with a rule taken out gives its

@@ -11,16 +11,44 @@ export FLOW_HOME NUM_CORES
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Route on 12 threads, one route at a time, because a flat route takes
-# about 27 GB whatever the thread count (route-11c: 26.5 GB on 12 threads).
-# The router repeats its marker count exactly only at a fixed thread count,
-# and route-11c's layout routed to 56 markers in seven passes at 12 threads
+# Route on 12 threads, one route at a time: a flat route held about 26 GB
+# whatever the thread count (route-12), and with the heap trim thread below
+# still up to 22.5 GB at the end of each group of router windows
+# (route-probe-04), so two routes would not fit the machine's 47 GB.
+# The router repeats its marker count exactly at a fixed thread count, and
+# route-11c's layout routed to 56 markers in seven passes at 12 threads
 # with ROUTE_PASSES 6 (the router counts its passes from 0); the ECO stage
 # then routes its changes and those markers with the same bound.
 ROUTE_THREADS ?= 12
 ROUTE_PASSES ?= 6
 export ROUTE_PASSES
 ROUTE_LOCK := flock build/backend/route.lock
+
+# The router's process runs with the heap trim thread of flow/trim loaded
+# (route-probe-04). The router frees each group of windows' workers when
+# the group ends, but the C library kept those pages resident, so that a
+# route's memory stayed at 21 GB between groups and peaked at 26 GB; handed
+# back every 20 s, it falls to 4 to 6 GB between groups and peaks at
+# 22.5 GB, so the stages beside a route keep more room. The library changes
+# no allocation, only which free pages stay resident (the first pass left
+# the same 39,193 markers), so it is an order-only prerequisite: rebuilding
+# it routes nothing again.
+TRIM_LIB := build/backend/libl2x_trim.so
+ROUTE_ENV = LD_PRELOAD=$(abspath $(TRIM_LIB)) L2X_TRIM_SECONDS=20
+
+$(TRIM_LIB): flow/trim/malloc_trim.c
+	@mkdir -p build/backend
+	gcc -O2 -Wall -Wextra -Werror -shared -fPIC -o $@ $< -lpthread
+
+# the trim thread must hand freed pages back, and must not without it
+.PHONY: trim-check trim-selftest
+trim-check: $(TRIM_LIB)
+	scripts/trim_check.sh $(TRIM_LIB) 1
+
+trim-selftest: $(TRIM_LIB)
+	if scripts/trim_check.sh $(TRIM_LIB) 0; then \
+	    echo "trim-selftest: the check passed with the trim thread off"; exit 1; fi
+	echo "trim-selftest: the check failed with the trim thread off, as it must"
 
 .PHONY: cts clock-report clock-report-final grt route eco finish gds layout-image ir-image
 
@@ -77,10 +105,10 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl
 	set -o pipefail; GRT_ONLY=1 $(call stage_meter,grt,$(FLOW_BUILD)) \
 	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/grt.log
 
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl | $(TRIM_LIB)
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) build/backend
 	set -o pipefail; ROUTE_FROM_GRT=1 NUM_CORES=$(ROUTE_THREADS) $(call stage_meter,route,$(FLOW_BUILD)) $(ROUTE_LOCK) \
-	    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/route.log
+	    env $(ROUTE_ENV) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/route.log
 
 # repair on the extracted route, and route the changes
 eco: $(FLOW_BUILD)/5_3_eco.odb
@@ -88,7 +116,7 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 # The router ends the process on a pin without access point (DRT-1231), so
 # the stage runs again, up to three more times, with the wires of the
 # cells named so far taken out too.
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/clock_slew.tcl
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/clock_slew.tcl | $(TRIM_LIB)
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) build/backend
 	rm -f $(FLOW_REPORTS)/eco_unwire.txt $(FLOW_BUILD)/5_3_eco_before.spef
 	set -o pipefail; if [ "$${ECO_SKIP:-0}" = 0 ]; then EXTRACT_STAGE=5_2_route EXTRACT_SPEF=$(FLOW_BUILD)/5_3_eco_before.spef \
@@ -96,7 +124,7 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract
 	    | tee $(FLOW_LOGS)/eco_extract.log; fi
 	set -o pipefail; for attempt in 1 2 3 4; do \
 	    echo "eco: attempt $$attempt"; \
-	    if NUM_CORES=$(ROUTE_THREADS) $(call stage_meter,eco-$$attempt,$(FLOW_BUILD)) $(ROUTE_LOCK) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	    if NUM_CORES=$(ROUTE_THREADS) $(call stage_meter,eco-$$attempt,$(FLOW_BUILD)) $(ROUTE_LOCK) env $(ROUTE_ENV) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	        flow/eco.tcl > $(FLOW_LOGS)/eco_$$attempt.log 2>&1; then \
 	        tail -n 20 $(FLOW_LOGS)/eco_$$attempt.log; exit 0; fi; \
 	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/eco_$$attempt.log | head -n 1); \
