@@ -165,6 +165,29 @@ Against route-12's layout before the change, the base's skew fell from
 last: the latest register reads 387.7 ps, on ``clkbuf_split_52``, as
 before the repeaters.
 
+Setup margin of the base (read after the run)
+---------------------------------------------
+
+Eco-12b's sign-off setup of +3.7 ps is 11.6 ps under release 1.0's
++15.3 ps, on the same kind of path. Read in the sign-off run's
+``timing/func/SS/setup.rpt``: ``u_spine.port[2].u_window.oldest[0]`` to
+the enable of clock gate ``_74923_`` in bank controller 0 of pair 0, 13
+cells and 962 ps of data. The launching register sits under the window's
+coarse gate, behind six balancing buffers (``delaybuf_114`` to ``_119``,
+116 ps) and a clock-stage delay buffer, and its clock arrives at 361.8 ps;
+the gate's own clock pin, two levels down the tree, at 220.1 ps. So the
+gating check loses 141.7 ps of clock (8.4 ps of it back as reconvergence
+pessimism), as in route-11c (198 ps on its worst).
+
+The figure is where the ECO stage's repair stops: it repairs to 5 ps of
+setup in its own estimate (``repair_timing -setup_margin 5``), and reached
++6.8 ps on eco-12b and +7.4 ps on clean-01; sign-off's extraction then read
+3.1 ps less on eco-12b and 7.9 ps more on clean-01. The change of the
+route (without the third pass) moved the wires of these paths and the
+ECO's starting point (-42.1 ps against -44.7 ps), not the design. A
+larger margin in the ECO's repair would keep more, at the cost of more
+changed cells; it was not tried.
+
 Wall time
 ---------
 

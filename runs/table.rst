@@ -593,3 +593,14 @@ reached.
      - 42,994
      - 8,506.8 (final, with tree and repair)
      - `mc_route_04.rst`
+   * - route-probe-04
+     - 7bbe38d
+     - Route-12's saved base global route with the heap trim thread (``flow/trim``), 12 threads, alone: T1 (allocator thresholds) and T2 (library not in the router's process) stopped; T3 first pass 39,193 markers, group-end peaks 15.2 to 22.8 GB and 3.7 to 6.1 GB between groups (untrimmed 20 to 21 GB); T4 the whole route to the same 39,193 / 11,051 / 1,030 / 168 / 75 / 22 / 1 markers as route-12 in 2 h 40 min at a peak of 22.97 GB (route-12: 26.6 GB); sixth pass on one thread for 16.6 min
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1 (router)
+     - 44,609
+     - \-
+     - `route_probe_04.rst`

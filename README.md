@@ -56,6 +56,23 @@ base's sign-off run was started by hand beside the final revision's, since
 make runs the two one after the other. That run was not one `make signoff`
 from a clean checkout, and its layouts are not a release.
 
+- The route and ECO stages run the router with a heap trim thread
+  (`flow/trim`, run route-probe-04, `runs/route_probe_04.rst`, commit
+  7bbe38d's stages). The router frees each group of windows' workers when
+  the group ends, but the C library kept those pages resident: the
+  untrimmed route stayed at 20 to 21 GB between groups and peaked at
+  26.6 GB (route-12). Trimmed every 20 s, the base's route of route-12's
+  global route fell to 2 to 6 GB between groups and after the every-net
+  passes and peaked at 22.97 GB, with the same markers after every one of
+  its seven passes (39,193 / 11,051 / 1,030 / 168 / 75 / 22 / 1), so two
+  routes of one saved global route at 12 threads repeat exactly. It took
+  2 h 40 min alone on this machine (route-12: 3 h 02 min beside other
+  jobs). The group-end peaks are live data, so two routes side by side
+  (about 45 GB) still do not fit and `make signoff` keeps them one after
+  the other; the stages beside a route now have about 40 GB of room for
+  most of its time. The router's sixth pass ran on one thread for 16.6 min
+  (route-12: 21.9), 75 markers to 22; the windows that hold it were not
+  read.
 - `make signoff` runs the two revisions in two lanes of one make run, with
   the final revision's front end beside the base's detailed route and the
   base's views, sign-off run and checks beside the final revision's route,
@@ -112,6 +129,14 @@ from a clean checkout, and its layouts are not a release.
   e5636a3 with an empty HOME printed `ci: 4 passed (ci-function ci-flow
   mc-ci model), 0 failed` after 58 minutes on 3 cores, beside the ECO
   stage of mc-route-04.
+- The base's setup margin of +3.7 ps (eco-12b) against release 1.0's
+  +15.3 ps is where the ECO stage's repair stops, not a design change: the
+  stage repairs to 5 ps in its own estimate and reached +6.8 ps here and
+  +7.4 ps in clean-01, and sign-off's extraction read 3.1 ps less here and
+  7.9 ps more there. The path, a window's oldest flag to a bank
+  controller's clock gate, loses 141.7 ps of clock to the tree, the
+  launching register behind six balancing buffers (`runs/mc_route_04.rst`,
+  "Setup margin of the base").
 - Listed, not fixed, after three readings: release 1.0's base ECO stage
   stopped its first route with DRT-1231 on
   `u_core0.u_write_buffer.slot1[110]`, and the stage depends on its retry.
@@ -245,12 +270,12 @@ and power figure that passes through them is an estimate.
 | `make synth`, `make floorplan`, `make place` | Synthesis and the placement stages, each saving a database in `build/l2x_slice/` |
 | `make xcheck` | Four-state reset check of the RTL in Icarus (`make xcheck-selftest` shows it failing on a planted fault) |
 | `make flow-reports` | Utilization, SLVT share, worst paths by group, region densities, a trial global route and the placement picture |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | Clock tree, global route with its repair (saved as `5_1_grt.odb`), detailed route from that saved database in a session of its own, repair on the extracted route with the changes routed again, fill, stream and hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order and run table (`ROUTE_FROM_GRT=1` and `GRT_ONLY=1` select the half of `flow/route.tcl` that each stage runs; `GRT_ADJUSTMENTS` replaces the global route's reserve for a trial; the route leaves out the router's third pass by default, `ROUTE_SCHEDULE=router` runs the router's own schedule in one call and `ROUTE_SCHEDULE=drc` keeps the router's first pass and then routes only at the markers, a trial that was slower here (`runs/route_probe_01.rst`); `ROUTE_WINDOW_SIZES` sets the router's window for the first passes of a stepped schedule, a trial (`runs/route_probe_03.rst`); `ROUTE_PASSES=N` bounds the router's passes, in the ECO too; `ROUTE_THREADS` sets its threads; `ECO_SKIP=1` passes a trial route through the ECO unchanged, `ECO_NO_ROUTE=1` stops it before its route; its extraction runs in a session of its own, `flow/extract.tcl`) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | Clock tree, global route with its repair (saved as `5_1_grt.odb`), detailed route from that saved database in a session of its own, repair on the extracted route with the changes routed again, fill, stream and hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order and run table (`ROUTE_FROM_GRT=1` and `GRT_ONLY=1` select the half of `flow/route.tcl` that each stage runs; `GRT_ADJUSTMENTS` replaces the global route's reserve for a trial; the route leaves out the router's third pass by default, `ROUTE_SCHEDULE=router` runs the router's own schedule in one call and `ROUTE_SCHEDULE=drc` keeps the router's first pass and then routes only at the markers, a trial that was slower here (`runs/route_probe_01.rst`); `ROUTE_WINDOW_SIZES` sets the router's window for the first passes of a stepped schedule, a trial (`runs/route_probe_03.rst`); `ROUTE_PASSES=N` bounds the router's passes, in the ECO too; `ROUTE_THREADS` sets its threads; the route and ECO stages load the heap trim library of `flow/trim` (`make trim-check` and `make trim-selftest` prove it on a test program); `ECO_SKIP=1` passes a trial route through the ECO unchanged, `ECO_NO_ROUTE=1` stops it before its route; its extraction runs in a session of its own, `flow/extract.tcl`) |
 | `make clock-report`, `make clock-report-final`, `make clock-report-selftest` | Skew and insertion delay per corner, after the tree and on the final layout; the report also traces every register's clock pin back to the clock port and fails on any cell that is not the tree's (the tree builder's `clkbuf_*` and `delaybuf_*`, the clock stage's `clkbuf_split_*`, `clkbuf_repeat_*`, `clock_delay_*` and `gate_delay_*`, the ECO stage's `clock_repeat_*`, and the clock gates). The self-test plants a plain buffer before one register and must see the report fail |
 | `make layout-image`, `make ir-image` | Pictures of the final stream (macros, regions, M5 to M7 wiring) and of the static drop of VDD from the sign-off run |
 | `make lef-compare` | Compares the two revisions' abstracts: outline, pin names, layers and places (`make lef-compare-selftest` shows it failing on a moved pin) |
 | `make visibility-selftest` | The write-visibility run on two planted faults, each of which must fail it |
-| `make signoff` | Both revisions in one make run of two lanes: every stage to GDS and the views, the whole `signoff run` with `--record`, then every own check on the final layout (`make signoff-base` and `make mc-signoff` run one revision each). The final revision's stages to global route run beside the base's detailed route (on `LANE_THREADS`, 3), its detailed route waits for the base's ECO stage, and the base's views, sign-off run and checks run beside it. Every stage's start, wall time and peak memory go to `build/backend/stages.txt`; the target fails at the end if either revision failed |
+| `make signoff` | Both revisions in one make run of two lanes: every stage to GDS and the views, the whole `signoff run` with `--record`, then every own check on the final layout (`make signoff-base` and `make mc-signoff` run one revision each). The final revision's stages to global route run beside the base's detailed route (on `LANE_THREADS`, 3), its detailed route waits for the base's ECO stage, and the base's views, sign-off run and checks run beside it. It first runs `make trim-check`. Every stage's start, wall time and peak memory go to `build/backend/stages.txt`; the target fails at the end if either revision failed |
 | `make scan-shift`, `make idle-power` | Scan shift through every chain, and idle against workload power (each with a `-selftest` target that plants a fault) |
 | `make model` | The Murphi ordering models (the last step of `make ci`; needs the `rumur` package) |
 | `make mc-src`, `make mc-bench`, `make mc-depths`, `make mc-bench-selftest`, `make mc-synth`, `make mc-ci` | The final revision: the patched copy of the frozen tree in `build/mc/src`, its bench under `signoff`, its run list at depths 1 to 3, its planted faults, its synthesis, and its CI checks |
@@ -264,7 +289,7 @@ the previous stage's database.
 The project needs the machine's `signoff` command (the sign-off; only
 `SIGNOFF PASS` is signed off), OpenROAD and OpenROAD-flow-scripts (synthesis
 only), Yosys, Verilator, Icarus Verilog, KLayout and the ASAP7 kit, `git` and
-`patch` for the final revision's copy, and `rumur` for the ordering models.
+`patch` for the final revision's copy, `rumur` for the ordering models, and GCC for the router's heap trim library.
 
 ## Documents
 
