@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 48,000 cells (final revision about 52,000); the ceiling is twice the estimate
-cells = 96000
+# planned size of the base revision (final revision about 52,000); sign-off allows 1.5 times it
+cells = 48000
 
 [limits]
 ir_drop_pct = 3.0
