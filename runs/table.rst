@@ -604,3 +604,14 @@ reached.
      - 44,609
      - \-
      - `route_probe_04.rst`
+   * - size-01
+     - be45c7e
+     - Synthesis of both revisions (``make synth``, ``make mc-synth``), then ``signoff run --only size`` of each configuration against the bar of 72,000 cells (1.5 times the planned 48,000): base 39,521 logic cells of 45,557, final revision 38,200 of 43,689, both passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `size_01.rst`

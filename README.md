@@ -35,6 +35,11 @@ notes: `doc/release_1.0.rst`.
   table among them, and every own check passed, the comparison of its
   abstract with the base's included.
 - `signoff run --release` passed on both final layouts (`runs/signoff.rst`).
+- The sign-off size check allows 72,000 synthesized logic cells, buffers
+  and ties aside: 1.5 times the planned 48,000 that the sign-off limits
+  hold. Run size-01 (`runs/size_01.rst`, commit be45c7e) counted 39,521
+  in the base's netlist of 45,557 cells and 38,200 in the final
+  revision's of 43,689, and both passed.
 
 Still open: `make signoff` has not run in one invocation from a clean
 checkout (the two halves above ran with the same flow code), and from
