@@ -137,10 +137,13 @@ bank cycle. Beats may arrive before or after the WALK packet. Beats that a walk
 does not use wait for the next write walk.
 
 A WALK packet that arrives while the walker is busy waits in the command
-register until the walker hands on its last request, and starts at that edge,
-so consecutive walks follow without a gap. ``coreN_cmd_ready`` is 0 while a
-WALK packet waits, so packets behind it wait at the port. A CONFIG, NOP or
-reserved packet never waits, and the port accepts one such packet per cycle.
+register until the last request of the running walk leaves the walker's output
+register for the queue, and starts at that edge, so consecutive walks follow
+without a gap. ``coreN_cmd_ready`` is 0 from the edge at which a WALK packet
+is accepted to the edge at which its walk starts, so the port accepts at most
+one WALK packet every two edges and packets behind it wait at the port. A
+CONFIG, NOP or reserved packet never waits, and the port accepts one such
+packet per cycle.
 
 CONFIG packet
 ~~~~~~~~~~~~~
@@ -151,7 +154,8 @@ Bits     Field         Description
 63:60    type          0x2
 59:56    (reserved)    Ignored
 55:48    index         Register index
-47:0     value         Register value, right-aligned
+47:0     value         Register value, right-aligned; bits above the
+                       register's width are ignored
 =======  ============  ========================================================
 
 Tags
@@ -211,8 +215,9 @@ edges that its current oldest request has stayed in the window without a
 grant. In the cycle in which a request has just become the oldest the count is
 0, and the younger requests may compete in every cycle in which the count is
 below AGE_LIMITP. The value 0 therefore keeps the port strictly in order. The
-value 0xFF disables the limit, which is the reset state. A new value is used
-from the cycle after it is written.
+value 0xFF disables the limit, which is the reset state. A new AGE_LIMIT value
+from a CONFIG packet accepted at edge n is used by arbitration from the cycle
+after edge n+2.
 
 GATE_ENABLE allows the coarse clock gate of a unit to close while that unit is
 idle. Bits 3:0 are the walkers of cores 0 to 3, bits 8:4 the request windows of
@@ -232,11 +237,12 @@ Without conflicts it is 5, against the specification's limit of 6.
 
 A WALK packet accepted at edge n, with the walker idle and its queue and window
 empty, writes its first request into the window at edge n+3, and its k-th
-request (counted from 0) at edge n+3+k while nothing stalls the walk. A
-write walk keeps this timing only if each write's beat has been accepted by
-edge n+2+k. Without
-conflicts the data of the k-th read is on ``coreN_rd_data`` in the cycle that
-follows edge n+7+k and is captured by the core at edge n+8+k.
+request (counted from 0) at edge n+3+k while nothing stalls the walk. After a
+stall the later requests enter at most one per edge, and their timing is
+otherwise free. A write walk keeps this timing only if each write's beat has
+been accepted by edge n+2+k. Without conflicts the data of the k-th read is
+on ``coreN_rd_data`` in the cycle that follows edge n+7+k and is captured by
+the core at edge n+8+k.
 
 A request meets a conflict when an older request of another port that competes
 for the same bank wins it, when its bank is busy in the cycle after a partial
@@ -342,16 +348,20 @@ burst. Read and write bursts share that window.
 Reset
 -----
 
-There is one clock domain and one reset. While ``rst_n`` is 0 the slice holds
-no request, walk, command, write beat, read return or AXI4 transaction, and
-the configuration registers return to their reset values.
+There is one clock domain and one reset. ``rst_n`` must be sampled 0 at two
+edges at least. While ``rst_n`` is 0 the slice holds no request, walk,
+command, write beat, read return or AXI4 transaction, and the configuration
+registers return to their reset values.
 
 Every ready output (``coreN_cmd_ready``, ``coreN_wr_ready``, ``axi_awready``,
 ``axi_wready``, ``axi_arready``) is cleared at the first edge at which
 ``rst_n`` is sampled 0, so no transfer completes at any later edge until reset
 ends. The logic behind the ports is reset from the next edge on. Every valid
 output (``coreN_rd_valid``, ``axi_bvalid``, ``axi_rvalid``) and every
-``coreN_busy`` is 0 from the second edge at which ``rst_n`` is sampled 0.
+``coreN_busy`` is 0 from the second edge at which ``rst_n`` is sampled 0. A
+read return, R beat or B response that is on its port in the cycle after the
+first low edge may still complete at the second; no other read in flight
+returns.
 
 When ``rst_n`` is sampled 1 again at edge r, the readies rise at edge r+1, so
 the first transfer on any port can complete at edge r+2. A sender may hold its
@@ -360,4 +370,4 @@ valid through reset; its transfer then completes at edge r+2.
 A transfer that completed before reset, and every request in flight, is
 discarded. A write that was accepted before the reset may or may not reach its
 bank, so the words that such writes address are unknown until they are
-written again. Reads in flight return nothing.
+written again.

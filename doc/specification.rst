@@ -76,8 +76,9 @@ Core front end
 
 The command decoder holds one packet. A CONFIG packet goes to the
 configuration registers at the next edge, and a WALK packet waits there until
-the walker hands on its last request, so consecutive walks follow without a
-gap. The walker captures its strides at the edge at which it starts.
+the last request of the running walk leaves the walker's output register for
+the queue, so consecutive walks follow without a gap. The walker captures its
+strides at the edge at which it starts.
 
 The walker generates the next address from registers with adders, one per
 dimension, and never multiplies. Its request passes the queue while the queue
@@ -121,7 +122,7 @@ port per cycle, which matches the one-word return path of every port.
 The arbiter of bank b grants the competing entry aimed at b that no older
 competing entry aimed at b precedes. This is one AND-OR level over the matrix.
 The grant pops the entry in the same cycle, and the window refills from the
-queue head, one entry per cycle.
+queue head, at most one entry per cycle.
 
 A port's age limit sets how many cycles its oldest entry may wait before the
 port's younger entries stop competing. A value of 0 keeps the port strictly in
@@ -238,9 +239,9 @@ so one cycle of margin remains. After a lost arbitration a request can wait
 behind its port's older entry, which is a conflict and lies outside the bound.
 
 In front of the window, a WALK packet accepted at edge n is in the command
-register after edge n, the walker loads it at edge n+1, its first address is
-in the walker's output register after edge n+2, and the queue bypass writes it
-into the window at edge n+3.
+register after edge n, the walker loads it at edge n+1 and holds its first
+address in its output register after that edge, the queue bypass moves it into
+the head at edge n+2, and it enters the window at edge n+3.
 
 Throughput
 ----------
